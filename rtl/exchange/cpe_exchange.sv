@@ -245,12 +245,22 @@ module cpe_exchange
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      bar_release <= '0;
-      exp_credit  <= '0;
-    end else begin
-      bar_release <= {LANES{release_q}};
-      exp_credit  <= pop;
+    if (reset)
+      exp_credit <= '0;
+    else
+      exp_credit <= pop;
+  end
+
+  // Each lane's release leaves from a flop of its own beside its pin.
+  // Synthesis splits a kept vector into bits without the attribute and
+  // then merges the four equal bits, so each bit is a block of its own.
+  for (genvar k = 0; k < LANES; k++) begin : g_release
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        bar_release[k] <= 1'b0;
+      else
+        bar_release[k] <= release_q;
     end
   end
 
