@@ -40,9 +40,10 @@ set pin_pitch        0.048
 
 # Every partition is as tall as the top, which is twice as wide as it
 # is tall. The SRAM stack alone needs 168 um. Lanes with a VALUE_DEPTH
-# of 384 need 181.44 um before the row fits, and the top floorplan
-# report gives the least height again when the partitions change size.
-set partition_height 181.44
+# of 384 need 183.6 um before the row fits with an east region wide
+# enough for the egress, and the top floorplan report gives the least
+# height again when the partitions change size.
+set partition_height 183.6
 
 # Rails and straps stop inside the die, so no supply shape of a
 # partition pokes out of its abstract.

@@ -21,13 +21,20 @@ if {[$exchange_master getHeight] != [$lane_master getHeight]} {
 }
 
 # Channels 2 and 3 hold the centre region beside the exchange as well
-# as a lane station, so they are wider than the outer two.
+# as a lane station, so they are wider than the outer two. The west
+# region holds the ingress and the reset spine, and the east region
+# takes the rest of the row. At 6.48 um the west region was filled to
+# 44% after port buffering and its input buffers could not be legalised.
+# The egress decode (about 1,200 um2 of cells) overflowed the trial
+# route at 74% in a 9 um region, so the east region must be at least
+# 17.28 um wide.
 set width        [expr {2.0 * $height}]
 set channels     {9.936 11.664 11.664 9.936}
 set channel_sum  [::tcl::mathop::+ {*}$channels]
-set region_least 6.480
-set region_width [snap_down \
-  [expr {($width - 4 * $lane_width - $exchange_width - $channel_sum) / 2.0}] $x_grid]
+set west_width   8.640
+set east_least   17.280
+set east_width   [snap_down \
+  [expr {$width - 4 * $lane_width - $exchange_width - $channel_sum - $west_width}] $x_grid]
 
 # The least partition height at which the row fits, each partition
 # keeping its own core area, goes into the floorplan report, so the
@@ -39,14 +46,14 @@ while {1} {
   set core_height [expr {$least_height - 2 * $y_margin}]
   set row_width [expr {4 * [snap_up [expr {$lane_core / $core_height + 2 * $x_margin}] $x_grid] \
     + [snap_up [expr {$exchange_core / $core_height + 2 * $x_margin}] $x_grid] \
-    + $channel_sum + 2 * $region_least}]
+    + $channel_sum + $west_width + $east_least}]
   if {$row_width <= 2.0 * $least_height} {
     break
   }
   set least_height [expr {$least_height + $y_grid}]
 }
-if {$region_width < $region_least} {
-  error "floorplan: the partitions leave $region_width um for each region at a height of\
+if {$east_width < $east_least} {
+  error "floorplan: the partitions leave $east_width um for the east region at a height of\
     $height um, so partition_height must be at least [format %.2f $least_height] um"
 }
 
@@ -71,7 +78,7 @@ foreach row [$block getRows] {
 # ------------------------------------------------------------------
 
 # The mirrored lanes keep their pin edge toward the exchange.
-set x $region_width
+set x $west_width
 foreach {name orientation} {
   u_lane0    R0
   u_lane1    R0
