@@ -3,9 +3,10 @@
 # Global placement, scan stitch, repair and legalisation
 # ------------------------------------------------------------------
 
-set level $::env(LEVEL)
-set build build/$level
-set start [clock seconds]
+set level        $::env(LEVEL)
+set build        build/$level
+set level_script flow/$level/place.tcl
+set start        [clock seconds]
 
 foreach script {flow/load_libraries.tcl flow/read_constraints.tcl flow/scan_stitch.tcl} {
   if {![file exists $script]} {
@@ -28,6 +29,11 @@ set_dont_use [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# A level may fence its cells before global placement.
+if {[file exists $level_script]} {
+  source $level_script
+}
+
 # The top's cells stand in narrow channels. There the placer diverged
 # below about 20% overflow (GPL-0305, or a revert), and the resizer's
 # changes during timing-driven placement kept it from converging. The
@@ -46,6 +52,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
+}
+
+# Fenced cells that the placer left outside their fence go back in
+# before the chains are ordered.
+if {[info procs fence_loose_cells] ne ""} {
+  fence_loose_cells
 }
 
 # ------------------------------------------------------------------
@@ -83,9 +95,25 @@ estimate_parasitics -placement
 repair_design
 source flow/read_constraints.tcl
 
+# Buffers from the port and repair steps join no fence, and the
+# legaliser keeps such cells out of every fenced row.
+if {[info procs fence_loose_cells] ne ""} {
+  fence_loose_cells
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/check_placement.rpt
+
+# Fences steer this stage only. The clock tree and later repairs add
+# buffers that belong to no fence, and the legaliser would keep those
+# out of every fenced row, so the fences go before the save.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Port and repair buffers take the supply rules of the grid stage
 global_connect

@@ -1,0 +1,281 @@
+# ------------------------------------------------------------------
+# place.tcl
+# Top cells fenced into their regions and channels
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Fence boxes, west to east
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Same halo as the taps beside each partition at floorplan.
+set fence_halo [expr {round(0.54 * $dbu)}]
+
+set partition_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_edges [list [$box xMin] [$box xMax]]
+  }
+}
+set partition_edges [lsort -integer -index 0 $partition_edges]
+if {[llength $partition_edges] != 5} {
+  error "place: felting_cpe holds [llength $partition_edges] partitions, not 5"
+}
+
+# Each column between partitions is one fence, an exclusive region of
+# one box. The egress decode, some 10,000 cells, has the east region to
+# itself, because a fence that also took channel 4 put 1,014 nets
+# across u_lane3.
+set fences {west channel_1 channel_2 channel_3 channel_4 east}
+
+set fence_boxes  {}
+set fence_groups [dict create]
+set fence_of     [dict create]
+set x_min [$core xMin]
+foreach fence $fences edges [concat $partition_edges [list [list [$core xMax] 0]]] {
+  lassign $edges partition_west partition_east
+  set x_max [expr {$fence eq "east" ? $partition_west : $partition_west - $fence_halo}]
+  lappend fence_boxes [list $fence $x_min $x_max]
+
+  set region [odb::dbRegion_create $block $fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
+  dict set fence_groups $fence [odb::dbGroup_create $region $fence]
+
+  set x_min [expr {$partition_east + $fence_halo}]
+}
+
+proc join_fence {inst fence} {
+  dict set ::fence_of [$inst getId] $fence
+  if {[dict exists $::fence_groups $fence]} {
+    [dict get $::fence_groups $fence] addInst $inst
+  }
+}
+
+# ------------------------------------------------------------------
+# Flops by module
+# ------------------------------------------------------------------
+
+# Flop and clock gate names keep the RTL hierarchy. The '?' in a
+# pattern stands for a bracket, which get_cells would read as a bus
+# index.
+set fence_modules {
+  west      {u_ingress.* u_reset_port.* u_reset_spine.* u_reset_west*.*}
+  channel_1 {g_channel?0?.*}
+  channel_2 {g_channel?1?.* u_centre_station.* u_reset_centre*.* u_reset_exchange.*}
+  channel_3 {g_channel?2?.*}
+  channel_4 {g_channel?3?.*}
+  east      {u_egress.* u_sequencer.* u_reset_east*.*}
+}
+
+foreach {name patterns} $fence_modules {
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "place: no top cell matches $pattern"
+    }
+    foreach cell $cells {
+      join_fence [sta::sta_to_db_inst $cell] $name
+    }
+  }
+}
+
+# ------------------------------------------------------------------
+# Gates and buffers
+# ------------------------------------------------------------------
+
+proc fence_at {x} {
+  set nearest ""
+  set distance ""
+  foreach box $::fence_boxes {
+    lassign $box name x_min x_max
+    set gap [expr {$x < $x_min ? $x_min - $x : ($x > $x_max ? $x - $x_max : 0)}]
+    if {$distance eq "" || $gap < $distance} {
+      set nearest  $name
+      set distance $gap
+    }
+  }
+  return $nearest
+}
+
+# The fence of a pin on the far side of a net: the fence of its cell,
+# the fence beside a partition pin or port, or empty while its cell
+# is still loose.
+proc pin_fence {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::fence_of [$inst getId]]} {
+    return [dict get $::fence_of [$inst getId]]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [fence_at $x]
+  }
+  return ""
+}
+
+proc port_fence {bterm} {
+  set box [$bterm getBBox]
+  return [fence_at [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc most_common {names} {
+  set counts [dict create]
+  foreach name $names {
+    dict incr counts $name
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+
+# Fences of the loads and of the drivers of one loose cell. A load that
+# is still loose leaves the load list incomplete.
+proc neighbour_fences {inst} {
+  set loads   {}
+  set drivers {}
+  set complete 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set output [$iterm isOutputSignal]
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [$other isOutputSignal] == $output} {
+        continue
+      }
+      set fence [pin_fence $other]
+      if {$fence eq ""} {
+        if {$output} {
+          set complete 0
+        }
+      } elseif {$output} {
+        lappend loads $fence
+      } else {
+        lappend drivers $fence
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$output} {
+        lappend loads [port_fence $bterm]
+      } else {
+        lappend drivers [port_fence $bterm]
+      }
+    }
+  }
+  return [list $loads $drivers $complete]
+}
+
+# Each loose cell joins the fence of its loads once all of them are
+# known and agree. When no cell qualifies, every cell with a fenced load
+# takes the commonest fence of its loads (or, if none has one, of its
+# drivers), and the strict pass resumes.
+proc fence_loose_cells {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $::fence_of [$inst getId]] && ![$master isBlock]
+        && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
+      lappend loose $inst
+    }
+  }
+  set total [llength $loose]
+
+  while {[llength $loose] > 0} {
+    set remaining {}
+    foreach inst $loose {
+      lassign [neighbour_fences $inst] loads drivers complete
+      set fences [lsort -unique $loads]
+      if {$complete && [llength $fences] == 1} {
+        join_fence $inst $fences
+      } else {
+        lappend remaining $inst
+      }
+    }
+    if {[llength $remaining] < [llength $loose]} {
+      set loose $remaining
+      continue
+    }
+
+    set moved 0
+    foreach side {loads drivers} {
+      set remaining {}
+      foreach inst $loose {
+        lassign [neighbour_fences $inst] loads drivers complete
+        if {[llength [set $side]] == 0} {
+          lappend remaining $inst
+          continue
+        }
+        join_fence $inst [most_common [set $side]]
+        incr moved
+      }
+      if {$moved > 0} {
+        break
+      }
+    }
+    if {$moved == 0} {
+      foreach inst $remaining {
+        lassign [$inst getLocation] x y
+        join_fence $inst [fence_at $x]
+      }
+      set remaining {}
+    }
+    set loose $remaining
+  }
+
+  # Cells outside their fence are moved across to its nearest box at the
+  # same height. The legaliser searches only about 27 um around a cell,
+  # and stopped on repair buffers and on east cells that the global
+  # placer left in a channel (DPL-0017).
+  set moved 0
+  dict for {id fence} $::fence_of {
+    set inst [odb::dbInst_getInst [ord::get_db_block] $id]
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set target ""
+    foreach box [lsearch -all -inline -index 0 $::fence_boxes $fence] {
+      lassign $box name x_min x_max
+      set x_inside [expr {min(max($x, $x_min), $x_max - $width)}]
+      if {$target eq "" || abs($x_inside - $x) < abs($target - $x)} {
+        set target $x_inside
+      }
+    }
+    if {$target != $x} {
+      $inst setLocation $target $y
+      incr moved
+    }
+  }
+  puts "place: $total loose cells fenced, $moved cells moved into their fence"
+}
+
+fence_loose_cells
+
+# ------------------------------------------------------------------
+# Fence fill
+# ------------------------------------------------------------------
+
+file mkdir $build/reports
+set fence_report [open $build/reports/place_fences.txt w]
+puts $fence_report [format "%-10s %8s %11s %11s %7s" fence cells "area (um2)" "box (um2)" fill]
+foreach fence [lsort -unique [lmap box $fence_boxes {lindex $box 0}]] {
+  set cells 0
+  set area  0.0
+  dict for {id name} $fence_of {
+    if {$name eq $fence} {
+      set master [[odb::dbInst_getInst $block $id] getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      incr cells
+    }
+  }
+  set box_area 0.0
+  foreach box [lsearch -all -inline -index 0 $fence_boxes $fence] {
+    lassign $box name x_min x_max
+    set box_area [expr {$box_area + double($x_max - $x_min) * [$core dy]}]
+  }
+  puts $fence_report [format "%-10s %8d %11.1f %11.1f %6.1f%%" $fence $cells \
+    [expr {$area / $dbu / $dbu}] [expr {$box_area / $dbu / $dbu}] [expr {100.0 * $area / $box_area}]]
+}
+close $fence_report
+puts [exec cat $build/reports/place_fences.txt]
