@@ -89,9 +89,11 @@ finish: route
 # Each timing view is written in a session with one corner loaded,
 # because with several the fast view takes the slow clock-to-output.
 # Views come from the finished partition once it has been routed, and
-# from the placed one before that.
+# from the placed one before that. ABSTRACT_SOURCE=5_cts gives a top
+# trial the partition's built clock tree before it is routed.
 ABSTRACT_SOURCE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,4_place)
-ABSTRACT_STAGE  := $(if $(filter 6_final,$(ABSTRACT_SOURCE)),finish,place)
+ABSTRACT_STAGE  := $(or $(filter finish cts place,$(ABSTRACT_SOURCE:6_final=finish) \
+  $(ABSTRACT_SOURCE:5_cts=cts) $(ABSTRACT_SOURCE:4_place=place)),place)
 
 abstract: $(ABSTRACT_STAGE)
 	@$(STAGE) abstract $(BUILD)/abstract/$(LEVEL)_typical.lib \
@@ -156,6 +158,22 @@ early:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------
+
+# Every level is rebuilt to GDS from the checkout, partitions first, and
+# signed off with its figures written to runs/signoff.csv. The own
+# checks run on the result. A level that fails sign-off does not stop
+# the others, and the target fails if any of them did.
+.PHONY: signoff
+signoff: finish-all
+	@status=0; for level in $(LEVELS); do \
+	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/$$level/signoff || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Own checks beside sign-off
