@@ -170,7 +170,7 @@ clean:
 .PHONY: signoff
 signoff: finish-all
 	@status=0; for level in $(LEVELS); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/$$level/signoff || status=1; \
+	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -101,7 +101,11 @@ if {[info procs fence_loose_cells] ne ""} {
   fence_loose_cells
 }
 
-detailed_placement
+# A failed legalisation leaves its database for the layout viewer.
+if {[catch {detailed_placement} message]} {
+  write_db $build/4_place_failed.odb
+  error "place: legalisation failed, database in 4_place_failed.odb ($message)"
+}
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/check_placement.rpt
 

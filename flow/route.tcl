@@ -89,6 +89,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_timing.rpt
 
+# The new routes of moved cells cost the lane 41 ps of setup after the
+# first repair had met it, so setup is repaired once more on them.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_final.rpt
+
 estimate_parasitics -global_routing
 set repaired_setup [sta::worst_slack -max -scene slow]
 set repaired_hold  [sta::worst_slack -min -scene fast]

@@ -69,3 +69,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------
+# Allowed findings
+# ------------------------------------------------------------------
+
+# Every partition has the same test pins. The exchange has no clock
+# gate, so test_mode reaches nothing inside it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the exchange has no clock gate, and test_mode stands on every partition for one test interface"

@@ -34,7 +34,6 @@ set fences {west channel_1 channel_2 channel_3 channel_4 east}
 
 set fence_boxes  {}
 set fence_groups [dict create]
-set fence_of     [dict create]
 set x_min [$core xMin]
 foreach fence $fences edges [concat $partition_edges [list [list [$core xMax] 0]]] {
   lassign $edges partition_west partition_east
@@ -49,11 +48,15 @@ foreach fence $fences edges [concat $partition_edges [list [list [$core xMax] 0]
   set x_min [expr {$partition_east + $fence_halo}]
 }
 
+# A cell's fence is its group. Repair removes cells and reuses their
+# ids, so no list of ids is kept.
 proc join_fence {inst fence} {
-  dict set ::fence_of [$inst getId] $fence
-  if {[dict exists $::fence_groups $fence]} {
-    [dict get $::fence_groups $fence] addInst $inst
-  }
+  [dict get $::fence_groups $fence] addInst $inst
+}
+
+proc fence_of {inst} {
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "" : [$group getName]}]
 }
 
 # ------------------------------------------------------------------
@@ -106,9 +109,10 @@ proc fence_at {x} {
 # the fence beside a partition pin or port, or empty while its cell
 # is still loose.
 proc pin_fence {iterm} {
-  set inst [$iterm getInst]
-  if {[dict exists $::fence_of [$inst getId]]} {
-    return [dict get $::fence_of [$inst getId]]
+  set inst  [$iterm getInst]
+  set fence [fence_of $inst]
+  if {$fence ne ""} {
+    return $fence
   }
   if {[[$inst getMaster] isBlock]} {
     lassign [$iterm getAvgXY] found x y
@@ -176,7 +180,7 @@ proc fence_loose_cells {} {
   set loose {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![dict exists $::fence_of [$inst getId]] && ![$master isBlock]
+    if {[fence_of $inst] eq "" && ![$master isBlock]
         && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
       lappend loose $inst
     }
@@ -230,8 +234,11 @@ proc fence_loose_cells {} {
   # and stopped on repair buffers and on east cells that the global
   # placer left in a channel (DPL-0017).
   set moved 0
-  dict for {id fence} $::fence_of {
-    set inst [odb::dbInst_getInst [ord::get_db_block] $id]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set fence [fence_of $inst]
+    if {$fence eq ""} {
+      continue
+    }
     lassign [$inst getLocation] x y
     set width  [[$inst getMaster] getWidth]
     set target ""
@@ -262,12 +269,10 @@ puts $fence_report [format "%-10s %8s %11s %11s %7s" fence cells "area (um2)" "b
 foreach fence [lsort -unique [lmap box $fence_boxes {lindex $box 0}]] {
   set cells 0
   set area  0.0
-  dict for {id name} $fence_of {
-    if {$name eq $fence} {
-      set master [[odb::dbInst_getInst $block $id] getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-      incr cells
-    }
+  foreach inst [[dict get $fence_groups $fence] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    incr cells
   }
   set box_area 0.0
   foreach box [lsearch -all -inline -index 0 $fence_boxes $fence] {
