@@ -1,0 +1,114 @@
+=====================================
+R07 Partitions at 183.6 um, rebuilt
+=====================================
+
+1 Run
+=====
+
+Both partitions were rebuilt from synthesis after the RTL changes of the
+last runs (checks armed by a full reset, kept reset leaves, one
+``bar_release`` flop for each lane) and a new partition height. The
+exchange ran ``make finish LEVEL=cpe_exchange THREADS=4`` and
+``signoff run signoff/cpe_exchange.toml --record`` (two cores). The lane
+ran ``make route LEVEL=cpe_lane`` at eight threads to the clock tree and
+nine after it. Figures come from the stage summaries in
+``build/LEVEL/reports`` and from the sign-off log.
+
+2 Partition height
+==================
+
+At 181.44 um the partition row left about 20 um for both regions, and the
+east region, which holds the egress decode of about 1,100 um2 of cells,
+would have been 9 to 14 um wide. The partition height was raised by one
+grid step to 183.6 um. The lane keeps its area at 53% and narrows from
+68.256 um to 67.392 um, the die grows to 367.2 x 183.6 um, and the row
+leaves an 8.64 um west region and a 19.44 um east region. The top
+floorplan report gives 183.60 um as the least height at which the row fits
+with an east region of at least 17.28 um.
+
+3 Exchange
+==========
+
+The exchange was routed with no router marker and passed every sign-off
+check but ``record``, which had no row for it yet and wrote one in the same
+run:
+
+.. code-block:: text
+
+   figures: bench_pass_cycles=304 synth_cells=3537 die_area_um2=4838.2
+   core_area_um2=4665.8 cell_area_um2=578.75 wire_length_um=34315
+   power_mw=11.399 period_ns=1.176 setup_slack_ns=0.010804
+   hold_slack_ns=0.008805 timed_endpoints=3352
+   SIGNOFF FAIL cpe_exchange (not signed off): 27 passed; failed: record
+
+The name clash of R05 is gone, so gatesim, equiv, rtl, structure,
+crossings, power, ir and parasitics all passed, and their pending rows were
+removed. ``structure`` found ``test_mode`` unread, since the exchange has
+no clock gate. It is allowed in the configuration with that reason.
+
+The route stage was changed after this run (section 4), so the exchange
+must be routed again and signed off again before these figures count as
+its final ones.
+
+4 Lane
+======
+
+The following table compares the lane with R06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - R06
+     - R07
+   * - Width (um)
+     - 68.256
+     - 67.392
+   * - Cells placed (no taps)
+     - 29,153
+     - 28,759
+   * - Setup WNS placed, slow (ps)
+     - +38.2
+     - +6.4
+   * - Trial route overflow, 0.25 on every layer
+     - 857
+     - 6,198
+   * - Clock insertion mean, slow (ps)
+     - 255.7
+     - 256.9
+   * - Flop latency spread, slow (ps)
+     - 42.9
+     - 40.3
+   * - Setup WNS after the tree, slow (ps)
+     - +7.6
+     - -2.0
+   * - Hold WNS after the tree, fast (ps)
+     - +9.1
+     - +7.9
+   * - Hold buffers (share of cell area)
+     - 2.26%
+     - 2.47%
+   * - Global route overflow (lane adjustments)
+     - 0
+     - 0
+   * - M3 usage at global route
+     - 67.3%
+     - 68.5%
+   * - Router violations after pass 0
+     - 20,457
+     - 28,283
+
+The first route stage stopped before detailed routing. Setup repair at
+global route met timing (+0.1 ps), but the hold step and the incremental
+route of the moved cells brought it back to -41.0 ps, below the stage's
+-30 ps floor:
+
+.. code-block:: text
+
+   u_values.gen_group[3].value[12] -> u_queue.entry[22]
+   91.4 1353.1 ^ _42294_/Y (INVx1_ASAP7_75t_L)   behind place2667 (BUFx24)
+   -41.0 slack (VIOLATED)
+
+The route stage now repairs setup once more after the hold step, and the
+lane passed the floor on the second attempt.
