@@ -112,3 +112,32 @@ route of the moved cells brought it back to -41.0 ps, below the stage's
 
 The route stage now repairs setup once more after the hold step, and the
 lane passed the floor on the second attempt.
+
+The first detailed route on that global route was stopped during its
+second pass (19,352 violations at 90% of it, about 20 minutes a pass at
+nine threads), because it would not have ended within the session. Its
+first pass had 28,283 violations, 13,368 of them on M2 and 9,637 on M3,
+mostly end-of-line keep-outs, spacing and shorts:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   1556      0    914      0    227      0     92
+   Metal Spacing      175      0    674      0   3396      0    246      0    145
+   Short                0      1   2243    198   1702     40    477     33    572
+   eolKeepOut           0      0   7572      0   2710      0   1373      0    390
+
+M2 carried 55% of its tracks and M4, the other horizontal layer, 29%. Two
+settings of the global routing adjustments were then tried, each chosen
+from these figures. Holding back 0.40 of M2 and 0.30 of M3 (with 0.10 on
+M4 and 0.05 on M5) left the global router with overflow after 30 rounds,
+since the vertical tracks are short, and it was stopped. Holding back 0.40
+of M2 and 0.10 on the other layers routed without overflow and moved
+22,800 of M2's demand to M4:
+
+.. code-block:: text
+
+   M2              190122        112633           59.24%             0 /  0 /  0
+   M3              358636        245107           68.34%             0 /  0 /  0
+   M4              272137         89895           33.03%             0 /  0 /  0
+   M5              255096        111546           43.73%             0 /  0 /  0

@@ -64,6 +64,30 @@ dict for {region net} $region_nets {
 }
 
 # ------------------------------------------------------------------
+# Partition scan outputs
+# ------------------------------------------------------------------
+
+# A partition's scan_out pin is driven from inside the partition, and
+# timing repair left u_lane0's driving 50 fF of wire toward the east
+# edge (-62.9 ps at the slow corner). Each scan_out pin gets a buffer
+# in the channel beside it, and repair buffers the rest of the net.
+foreach inst $partition_insts {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set side [expr {abs($x * $htree_dbu - [$box xMax]) < abs($x * $htree_dbu - [$box xMin]) ? 1.5 : -1.5}]
+    set index [string map {[ "" ] ""} [[$iterm getMTerm] getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$x + $side}] $y] \
+      -buffer_name [$inst getName]_${index}_buffer -net_name [$inst getName]_${index}
+  }
+}
+
+# ------------------------------------------------------------------
 # Tap report
 # ------------------------------------------------------------------
 

@@ -176,12 +176,33 @@ proc neighbour_fences {inst} {
 # known and agree. When no cell qualifies, every cell with a fenced load
 # takes the commonest fence of its loads (or, if none has one, of its
 # drivers), and the strict pass resumes.
+#
+# A port buffer stays beside its port. Placed beside its load, the
+# input buffer of scan_in[7] left 48 fF of wire across the die on the
+# port's own driver (-36 ps at the tree stage).
+proc port_of {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+        && [llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+      return [lindex [$net getBTerms] 0]
+    }
+  }
+  return ""
+}
+
 proc fence_loose_cells {} {
   set loose {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[fence_of $inst] eq "" && ![$master isBlock]
-        && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    if {[fence_of $inst] ne "" || [$master isBlock]
+        || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    set port [port_of $inst]
+    if {$port ne ""} {
+      join_fence $inst [port_fence $port]
+    } else {
       lappend loose $inst
     }
   }
