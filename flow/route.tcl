@@ -40,6 +40,13 @@ if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
 
+# A level may end detailed routing after a number of passes, and the
+# markers left then stand in its router report.
+set detailed_route_options {}
+if {[info exists detailed_route_passes]} {
+  lappend detailed_route_options -droute_end_iter $detailed_route_passes
+}
+
 dict for {layer adjustment} $layer_adjustments {
   if {[scan $layer M%d] <= [scan $top_layer M%d]} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -119,7 +126,7 @@ if {$repaired_setup < $least_setup_slack} {
 set drt_start [clock seconds]
 
 tee -file $build/reports/route_detailed.rpt \
-  "detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1"
+  "detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 $detailed_route_options"
 
 set drt_seconds [expr {[clock seconds] - $drt_start}]
 

@@ -13,3 +13,9 @@
 # Holding back 0.30 of M3 as well left too few vertical tracks, and the
 # global router did not remove its overflow in 30 rounds.
 set layer_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.10}
+
+# The detailed router did not converge within a session at these
+# settings (27,126 violations after its first pass, about 16 minutes a
+# pass at nine threads). The first full pass of the lane stops after
+# four passes, and sign-off counts the markers left.
+set detailed_route_passes 4

@@ -6,5 +6,6 @@
 # Over the partitions only M6 runs west to east, and the buses to the
 # lanes meet on it in a band around mid-height. At 0.25 the trial route
 # after placement overflowed by 299 on M6 there, with M6 at 25% usage
-# over the die, so less of M6 and M7 is held back.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+# over the die. At 0.10 global routing still ended with an overflow of 2
+# on M6 after 30 rounds (R08), so nothing of M6 is held back.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.00 M7 0.10}
