@@ -428,6 +428,40 @@ the buses that cross partitions, and M8 and M9 carry power. The 256-bit buses
 cross the lane row on M6 above the partitions, with their stations in the
 channels.
 
+6.6 Outline from measured areas
+-------------------------------
+
+The outline is derived again from the synthesized partitions, as measured at
+the floorplan in R07. Each partition keeps its cell and macro area at 53% of
+its core, and the top logic stands in the regions. The figures are listed in
+the following table.
+
+============ ================ ================ ============ ============
+Partition    Cell and macro   Core (um2) at    Width (um)   Utilization
+             area (um2)       183.06 um height
+============ ================ ================ ============ ============
+cpe_lane     6,468.1          12,178.6         67.392       53.1%
+cpe_exchange 1,967.9          4,665.8          26.352       42.2%
+============ ================ ================ ============ ============
+
+The exchange is wider than 53% would make it, because its SRAM pins need an
+8.64 um channel beside the macros (signoff/pending). The row then needs
+the following width::
+
+    width = 4 x 67.392 + 26.352 + 43.2 (channels) + 8.64 (west) + 19.44 (east)
+          = 367.2 um
+
+and a 2:1 outline of that width is 183.6 um tall. The channels are 9.936,
+11.664, 11.664 and 9.936 um wide. The west region holds the ingress and the
+reset spine (370 um2 of cells, 26% of its box after placement). The east
+region must be at least 17.28 um wide, because the egress decode (about
+1,100 um2 of cells) overflowed the trial route at 74% in a 9 um region
+(R03). At 181.44 um the row leaves only 13.8 um for it, so 183.6 um, one
+grid step more, is the least height at which the row fits. The outline is
+the following::
+
+    367.2 x 183.6 um, 67,417.9 um2
+
 7 Clock distribution
 ====================
 
@@ -647,11 +681,11 @@ cpe_lane cells                               23,000               29,742 synthes
 cpe_exchange cells                           19,000               4,016 synthesised (R01), 4,170 placed (R02)
 Top logic cells                              11,000               14,111 synthesised (R01), 14,858 placed (R02)
 Block cells, placed                          122,000              135,640 (R02)
-cpe_lane width                               58 um                68.256 um (R02)
+cpe_lane width                               58 um                68.256 um (R02), 67.392 um (R07)
 cpe_exchange width                           38 um                26.352 um (R02)
-Outline                                      177 x 354 um         181.44 x 362.88 um (R02)
-cpe_lane utilization                         53%                  53.4% (R02)
-cpe_exchange utilization                     53%                  43.6% (R02)
+Outline                                      177 x 354 um         181.44 x 362.88 um (R02), 183.6 x 367.2 um (R07)
+cpe_lane utilization                         53%                  53.4% (R02), 53.1% (R07)
+cpe_exchange utilization                     53%                  43.6% (R02), 42.2% (R07)
 Longest lane scan chain                      1,402 flops          1,225 flops (R02)
 Longest top scan chain                       1,380 flops          910 flops (R02)
 SLVT share, worst level                      25% at most          0% placed (R02)
