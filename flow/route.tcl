@@ -35,6 +35,7 @@ set_routing_layers -signal M2-$top_layer -clock $clock_layers
 # choice from its congestion map, set in the level's route settings.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set least_setup_slack -30.0
+set legalise_options  {}
 
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
@@ -77,7 +78,7 @@ set grt_hold  [sta::worst_slack -min -scene fast]
 repair_design
 
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise_options
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt
 
 # Hold as in the tree stage, delay cells first and plain buffers after.
@@ -93,7 +94,7 @@ repair_timing -hold -hold_margin 5
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise_options
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_timing.rpt
 
 # The new routes of moved cells cost the lane 41 ps of setup after the
@@ -102,7 +103,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise_options
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_final.rpt
 
 estimate_parasitics -global_routing

@@ -9,3 +9,9 @@
 # over the die. At 0.10 global routing still ended with an overflow of 2
 # on M6 after 30 rounds (R08), so nothing of M6 is held back.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.00 M7 0.10}
+
+# Repair at global route buffers long wires over the partitions, where
+# no row exists. The legaliser searches 27 um by default and could not
+# place such a buffer from the middle of a lane (DPL-0036), 34 um from
+# the nearest channel row.
+set legalise_options {-max_displacement {40 30}}
