@@ -102,6 +102,42 @@ produce the figure.
      - 0
      - \-
      - 3,805
+   * - R07
+     - cpe_exchange
+     - GDS, sign-off
+     - +10.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 579
+   * - R07
+     - cpe_lane
+     - clock tree
+     - -2.0
+     - -3.0
+     - +7.9
+     - \-
+     - \-
+     - 3,790
+   * - R08
+     - felting_cpe
+     - placement
+     - -340.4
+     - -797.5
+     - \-
+     - 270
+     - \-
+     - 2,434
+   * - R08
+     - felting_cpe
+     - clock tree
+     - -7.4
+     - -13.0
+     - +9.8
+     - \-
+     - \-
+     - 2,367
 
 The records of the runs that decided something are:
 
@@ -111,3 +147,8 @@ The records of the runs that decided something are:
 - R04 Exchange from placement to GDS (``r04_exchange_gds.rst``)
 - R05 First whole sign-off of the exchange (``r05_exchange_signoff.rst``)
 - R06 Lane clock tree and first detailed route (``r06_lane_clock_route.rst``)
+- R07 Partitions at 183.6 um, rebuilt (``r07_partitions.rst``)
+- R08 Top by fences, H-tree and region trees (``r08_top_fences_clock.rst``)
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the
+figures of the last recorded sign-off run of each level.
