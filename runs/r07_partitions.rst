@@ -46,9 +46,26 @@ crossings, power, ir and parasitics all passed, and their pending rows were
 removed. ``structure`` found ``test_mode`` unread, since the exchange has
 no clock gate. It is allowed in the configuration with that reason.
 
-The route stage was changed after this run (section 4), so the exchange
-must be routed again and signed off again before these figures count as
-its final ones.
+The route stage was changed after this run (section 4). The exchange was
+routed again with it, which gave the same database figures (34,315 um of
+wire, +5.5 ps setup after repair at global route), and signed off again
+with the pending rows removed (``signoff run -j 2
+signoff/cpe_exchange.toml --out build/signoff/cpe_exchange``, 28 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1613 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS cpe_exchange: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+The mutant check passed its bounds with five survivors, which are listed
+here as open weaknesses of the bench: a reset leaf of the export buffer
+stuck at 1, bit 59 of the table write data stuck at 1, an export buffer's
+arrival_valid stuck at 0 in its head_valid logic, and two terms of
+pipe_empty stuck at 1 (release_q and imp_valid). No better test has been
+written for them yet.
 
 4 Lane
 ======
