@@ -46,7 +46,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 16,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=config",

@@ -198,15 +198,14 @@ the model's pass count in bits 263:260. Only bits 256:0 are compared.
 4.3 Slot layout
 ---------------
 
-All cases use slots below 384 and place flagged nets at slot 256 and above.
-They are therefore valid for any ``VALUE_DEPTH`` from 384 to 512. A depth above
-512 moves the upper half past slot 256, and the cases must then be generated
-again with ``FLAGGED_BASE`` and ``SLOT_LIMIT`` of the generator moved to
-the new half and depth.
-
-At the present depth of 384 the interface also allows flagged nets in slots
-192 to 255. The cases leave them out because the mutant build of ``signoff``
-fails them with no mutant selected (section 7.3).
+All cases use slots below 384. Every run except ``export_burst`` places
+flagged nets at slot 256 and above, and is therefore valid for any
+``VALUE_DEPTH`` from 384 to 512. The old-value sweep of ``export_burst``
+flags every slot of the upper half of a 384-slot file (slots 192 to 383),
+which is the depth that the RTL is built with and that the model assumes
+(``VALUE_DEPTH`` in the model). Another depth needs ``VALUE_DEPTH``,
+``FLAGGED_BASE`` and ``SLOT_LIMIT`` moved to the new half and depth, and the
+cases generated again.
 
 5 Bench operation
 =================
@@ -241,6 +240,10 @@ The bench makes the checks in the following table.
    * - Ready after reset
      - ``stim_ready`` is not seen high by the ninth edge after ``rst_n``
        rises, which a rise within eight cycles meets
+   * - Pass length
+     - The measured pass length is longer than the model's estimate in the
+       end entry, or a stream has measured substeps without a reference
+       substep
    * - Watchdog
      - No beat or vector moves for 20,000 cycles, or a run passes 400,000
        cycles
@@ -282,7 +285,7 @@ lanes.
        all change in every substep, exports early in each level with
        alternating banks; a one-bundle reference program, then four measured
        single-pass substeps
-     - Vectors, ``FIGURE pass_cycles``
+     - Vectors, pass length, ``FIGURE pass_cycles``
      - R9
    * - ``barrier_race``
      - In every lane the last bundle before each of seven marks exports to the
@@ -386,9 +389,11 @@ the following table.
        clocks
    * - Old value
      - ``export_burst``
-     - Four programs with toggling exports on offsets 0 to 3 of slots 256
-       and 320 in every lane, turned so that offset 0 comes from every
-       position. Each export falls from 1 to 0 in every program
+     - Six programs in which every lane exports 128 slots of the upper
+       half, 768 slot and position pairs in all, so that each of slots 192
+       to 383 is written from every position of every lane. Each export
+       falls from 1 to 0 once in its program, and the next lane reduces the
+       imports by XOR, four to each of the 128 derived clocks
    * - Bypass
      - ``ordering``
      - In every lane, each of the 12 read ports of a bundle reads each of
@@ -419,21 +424,31 @@ last temporaries and before the roots. Without it, a slot that loses its
 value when a neighbour in its group is written was read before any such
 write, in one slot of each lane.
 
+In the old-value sweep, slot *s* of turn *t* is written from position
+(*s* + *t*) mod 4, and the 768 pairs of each lane are taken in turn order,
+128 to a program. Every export is a BUF or INV of one of two inputs. The
+fast input toggles in each of the three substeps after the initialising one,
+and the slow input in the first and third. Every export therefore falls once,
+and each derived clock, with three fast leaves and one slow leaf, flips in
+the second substep alone. A lost import flips its clock in the wrong
+substep, and a lost exchange leaves every clock still.
+
 7 Results
 =========
 
 7.1 Model and generator
 -----------------------
 
-``python3 -m unittest tests/test_cpe_model.py`` runs 40 tests, all passing:
+``python3 -m unittest tests/test_cpe_model.py`` runs 41 tests, all passing:
 opcode truth tables, latch and divider rules, the initialising substep, pass
 counts of the feedback chains, each program check of section 2.2 on a faulty
 program and on a clean one, the pass-length estimate on small cases, the reach
 of each sweep of section 6.1, and a replay of every case file through a fresh
 model. Each sweep test was seen to fail once on a broken generator: with the
 clock numbers of the latch programs fixed to one position, with three ratio-1
-divider programs, with the first slot program repeated, and with the MUX
-readers of the bypass sweep replaced by XOR.
+divider programs, with the first slot program repeated, with the MUX
+readers of the bypass sweep replaced by XOR, and with every export of the
+old-value sweep written from position *s* mod 4 in every turn.
 
 7.2 Bench on the RTL
 --------------------
@@ -466,7 +481,7 @@ word instead of ORing it into the old one, and a behavioural model of
      -
    * - ``export_burst``
      - pass
-     - 4,919
+     - 13,513
      -
    * - ``slot_reuse``
      - pass
@@ -501,33 +516,68 @@ word instead of ORing it into the old one, and a behavioural model of
      - 2,697
      -
 
-The twelve runs take 9.5 s together on the shared build machine, against
-6.5 s before the sweeps. The measured pass length equals the estimate of
-section 3.
+The bench check of ``signoff`` (``--only bench``) passed all twelve runs,
+which took 11.9 s together on the shared build machine under load. The
+full old-value sweep makes ``export_burst`` 2.6 s long, against 0.85 s with
+the earlier sweep of eight slots, measured with the same build. The
+measured pass length equals the estimate of section 3.
 
 The bench was seen to fail on bad input: with one bit of an expected
 vector of ``nonconv`` inverted it reports the vector and ends with
 ``BENCH FAIL``, and on a port-only stub of the block it reports
-``stim_ready`` not returning after reset and ends on the watchdog.
+``stim_ready`` not returning after reset and ends on the watchdog. With the
+estimate in the end entry of ``workload`` lowered from 304 to 300, the run
+reports ``pass of 304 cycles is longer than the model's 300`` and fails.
 
 7.3 Mutants
 -----------
 
-The mutant check of ``signoff`` (``--only mutants``) was run before and after
-the sweeps of section 6.1. The earlier run used the cases without the sweeps
-and the lane RTL as it stood before its last edits, so its draw differs in
-part from the later one. The figures are listed in the following table.
+The mutant check of ``signoff`` (``--only mutants``) draws its mutants from
+the whole block at the top (``felting_cpe``) and from the exchange alone in
+the exchange's configuration (``cpe_exchange``). Both run this bench. The
+figures are listed in the following table, where the bars are 26 of 30 and
+14 of 20.
 
-============================== ============ ============ ============
-Run                            All draw     Control      Bar
-============================== ============ ============ ============
-Cases without the sweeps       20 of 30     14 of 20     26, 14
-Cases with the sweeps          28 of 30     18 of 20     26, 14
-============================== ============ ============ ============
+=========================================== ============ ============
+Run                                         All draw     Control
+=========================================== ============ ============
+Top, cases without the sweeps               20 of 30     14 of 20
+Top, cases with the sweeps                  28 of 30     18 of 20
+Top, before the full old-value sweep        29 of 30     18 of 20
+Top, present bench                          30 of 30     18 of 20
+Exchange, before the pass-length check      28 of 30     17 of 20
+Exchange, present bench                     28 of 30     18 of 20
+=========================================== ============ ============
 
-In the later run one mutant (``any_leaf_reset_q`` stuck at 0) was set aside
-by rule and redrawn. The four survivors of the later run are listed in the
-following table.
+The first two top runs used earlier lane RTL and differ from the later draws
+in part. The runs before the present bench are the sign-off runs of each
+configuration on the RTL of that time, and each present run has the same
+draw as the run before it. In the top draw, ``any_leaf_reset_q`` stuck at 0
+is set aside by rule and one clock-gate enable of lane 2 is proved
+equivalent, and both are redrawn. The survivors of the earlier runs were
+answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - Old value of slot 210 of lane 2, position 2, stuck at 0
+       (``cpe_value_file``, ``gen_old[2]``)
+     - Killed by the full old-value sweep of ``export_burst`` (section
+       6.1), which writes slot 210 of lane 2 from position 2 in its first
+       program. The earlier sweep covered eight slots of groups 4 and 5
+   * - Flow-through of lane 2's export buffer lost (``cpe_export_buffer``,
+       ``head_valid``)
+     - Killed by the pass-length check of ``workload``. Every export and
+       token of lane 2 waits one more cycle in the exchange, each barrier
+       is one cycle late, and the pass takes 311 cycles against the
+       estimate of 304
+
+The remaining survivors change nothing that the ports show, or only the
+latency, which the interface bounds but does not fix. They stay as
+weaknesses of the bench and are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -535,60 +585,72 @@ following table.
 
    * - Mutant
      - Reason
-   * - Old value of one slot of lane 2, position 2, stuck at 0
-       (``cpe_value_file``, ``gen_old[2]``)
-     - Seen only when an export or feedback net on that exact slot falls
-       from 1 to 0 from position 2. The old-value sweep covers offsets 0 to
-       3 of slots 256 and 320 from every position, not all 128 flagged
-       slots
-   * - ``exp_credit`` reset value, bit 1 (``cpe_exchange``)
+   * - Reset of the entries of lane 2's export buffer lost
+       (``cpe_export_buffer``, ``entry_q``)
+     - Reset clears the count and both pointers. An entry is read only at
+       the read pointer while the count is not zero, and every such entry
+       was written after the reset, so the old contents are never read.
+       ``reset``, with five resets during an export burst, passes with it
+   * - Bit 59 of the table write data stuck at 1 (``cpe_sram_256x64``)
+     - Bits 63:44 of a table entry are stored and never read (Felting-CPE
+       interface, section 5.5), and no port shows them
+   * - ``!release_q`` dropped from ``pipe_empty`` (``cpe_exchange``)
+     - A release needs a lane that holds a mark, and that lane sends its
+       end token only after the release. Pass start and idle both wait for
+       every end token, so the term never decides
+   * - ``imp_valid == 0`` dropped from ``pipe_empty`` (``cpe_exchange``)
+     - Pass start or idle comes one cycle early while the last import is in
+       the exchange's output register. Counted from the edge that loads
+       that register, the import is written into the value file at the
+       third edge, the PASS beat reaches the lane's pin registers at the
+       fourth (``seq_pass``, centre station, lane station, lane pin) and a
+       packet let through by idle at the fifth. ``barrier_race``, whose
+       last bundle exports a feedback net to the next lane's bundle 0 in
+       every pass, passes with it
+   * - ``settle_q == 0`` stuck at 1 (``cpe_sequencer``)
+     - Without the count, the PASS beat still reaches a lane five edges
+       after the value-file write of a VALUES beat decoded just before the
+       SUBSTEP, because it travels through the exchange. Only the substep
+       latency changes, and with the count it already depends on how close
+       the last packet came, so no check of a fixed latency can tell
+   * - Ingress entry 2 written in every cycle (``cpe_ingress``)
+     - ``stim_ready`` keeps at most three beats in the buffer, so the entry
+       at the write pointer never holds a beat that is still to be decoded
+   * - ``exp_credit`` reset value, bit 1 (``cpe_exchange``), in the draw of
+       the first two top runs only
      - Lane 1 starts with nine credits. The bank arbiters serve every lane
        at least once in four cycles, so its exchange buffer peaks at eight
        entries and never overflows, which was seen with a probe on a private
        copy of the RTL during the bank-0 burst of ``export_burst``. Only the
        lookup timing changes
-   * - ``settle_q == 0`` stuck at 1 (``cpe_sequencer``)
-     - Without the count, the PASS beat still reaches a lane five edges
-       after the value-file write of a VALUES beat decoded just before the
-       SUBSTEP, because it travels through the exchange. The count only
-       adds latency, and the interface fixes no exact substep latency
-   * - Ingress entry 2 written in every cycle (``cpe_ingress``)
-     - ``stim_ready`` keeps at most three beats in the buffer, so the entry
-       at the write pointer never holds a beat that is still to be decoded
 
-The mutant build of ``signoff`` disagrees with the RTL on one point. An
-export written in slots 192 to 255 is not sent when it falls from 1 to 0,
-in every lane, with no mutant selected. Verilator on the RTL sends it, and so
-does the same RTL read by ``read_slang`` and written out by Yosys after
-``proc``, ``flatten`` and the same optimisation passes. The synthesised lane
-has the six groups of a 384-slot file. A case with such a net would fail the
-mutant check outright, so the cases keep flagged nets at slot 256 and above
-(section 4.3).
-
-A directed lane-level test outside the bench exported every slot from 192
-to 383, from each evaluation position, rising and then falling. It passed
-on the RTL (Verilator), on a Yosys generic netlist and on the mapped lane
-netlist (Icarus with the kit's cell models). The cause in the mutant build
-was not found, and slots 192 to 255 stay without a flagged net in the
-bench. This is an open weakness of the bench, not a waiver.
+An earlier mutant build did not send an export written in slots 192 to 255
+when it fell from 1 to 0, with no mutant selected, while Verilator on the
+RTL, a Yosys generic netlist and the mapped lane netlist all sent it. The
+cases therefore kept flagged nets at slot 256 and above. The cause in that
+build was not found. The present mutant builds of both configurations pass
+the full old-value sweep, which writes every slot from 192 to 383 from
+every position, in their runs with no mutant selected.
 
 7.4 Coverage
 ------------
 
 The coverage check of ``signoff`` (``--only coverage``) was run on the twelve
-runs before and after the sweeps. The figures are listed in the following
-table.
+runs before and after the sweeps, and again on the present bench and RTL.
+The last run counts 90 more lines and 68 more branches than the earlier two,
+which used earlier RTL. The figures are listed in the following table.
 
 ============================== ================ ================
 Run                            Lines            Branches
 ============================== ================ ================
 Cases without the sweeps       678 of 682       213 of 215
 Cases with the sweeps          678 of 682       213 of 215
+Present bench                  768 of 772       281 of 283
 ============================== ================ ================
 
-Both reach 99.4% of lines and 99.1% of branches against a bar of 90%. The
-only code not reached is the ``default`` arm of the state ``case`` in
-``cpe_pass_control`` and in ``cpe_sequencer``. Each state register has two
+All three reach at least 99.4% of lines and 99.1% of branches against a bar
+of 90%. The only code not reached is the ``default`` arm of the state
+``case`` in ``cpe_pass_control`` and in ``cpe_sequencer``. Each state register has two
 bits and three codes, and no input leads to the fourth. No exclusion was
 added, because the bar is met without one.
 

@@ -405,6 +405,14 @@ module felting_cpe_tb;
       $display("pass_cycles: measured %0d, model %0d", measured - reference,
                prediction);
       $display("FIGURE pass_cycles %0d", measured - reference);
+
+      // The estimate follows the interface's latency bounds, so a longer
+      // pass means that some stage took more edges than it may.
+      if (measured - reference > prediction)
+        fail($sformatf("pass of %0d cycles is longer than the model's %0d",
+                       measured - reference, prediction));
+    end else if (measured >= 0 || reference >= 0) begin
+      fail("measured substeps need a reference substep and the reverse");
     end
     $display("bench %s: %0d vectors checked, %0d resets, %0d held beats, %0d cycles",
              test_name, checked, resets_done, held_beats, cycle);

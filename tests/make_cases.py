@@ -21,9 +21,15 @@ from cpe_model import (OP_BUF, OP_INV, OP_AND, OP_OR, OP_XOR,  # noqa: E402
 # ------------------------------------------------------------------
 
 # Every case stays below slot 384 and keeps flagged nets at 256 and above,
-# so one set of cases serves any VALUE_DEPTH from 384 to 512.
-SLOT_LIMIT     = 384
-FLAGGED_BASE   = 256
+# so one set of cases serves any VALUE_DEPTH from 384 to 512. The
+# old-value sweep of export_burst is the exception, because it flags every
+# slot of the upper half of the model's 384-slot file.
+SLOT_LIMIT        = 384
+FLAGGED_BASE      = 256
+UPPER_HALF        = cpe.VALUE_DEPTH // 2
+IMPORT_BASE       = 16
+TEMPORARY_BASE    = 144
+OLD_VALUE_EXPORTS = 128
 
 # ------------------------------------------------------------------
 # Stream entry codes
@@ -578,7 +584,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = cpe.CpeModel(value_depth=512)
+        self.model = cpe.CpeModel()
         self.entries = []
         self.results = []
         self.figure = 0
@@ -1014,51 +1020,87 @@ def slot_sweep(case, rng):
         previous = program
 
 
-def old_value_setting(turn):
-    """Exports on the four lowest offsets of each upper group, turned so
-    that offset 0 of both groups comes once from every position."""
+def old_value_pairs():
+    """(turn, slot) of every upper slot in each of the four turns, cut into
+    programs of OLD_VALUE_EXPORTS slots. A slot of turn t is written from
+    position (slot + t) mod 4."""
+    pairs = [(turn, slot) for turn in range(4)
+             for slot in range(UPPER_HALF, SLOT_LIMIT)]
+    return [pairs[first:first + OLD_VALUE_EXPORTS]
+            for first in range(0, len(pairs), OLD_VALUE_EXPORTS)]
+
+
+def old_value_setting(pairs):
+    """Each lane exports the slots of pairs, and the next lane reduces the
+    imports by XOR, four to a derived clock."""
     program = Directed()
+    fast = [program.input(lane, 8, 0, role="fast")
+            for lane in range(cpe.LANES)]
+    slow = [program.input(lane, 9, 0, role="slow")
+            for lane in range(cpe.LANES)]
+
+    # exports, four aligned slots to a bundle
     for lane in range(cpe.LANES):
         reader = (lane + 1) % cpe.LANES
-        source = program.input(lane, 8, 0, role="clock")
-        for group in (4, 5):
-            evaluations = []
-            for position in range(4):
-                offset = (position - turn) % 4
-                order = 8 * lane + 4 * (group - 4) + offset
-                number = order << 1 | offset % 2
-                evaluations.append(cpe.Evaluation(
-                    opcode=OP_INV if order % 3 else OP_BUF,
+        for first in range(0, len(pairs), 4):
+            evaluations = [None] * 4
+            for index in range(first, first + 4):
+                turn, slot = pairs[index]
+                number = OLD_VALUE_EXPORTS * lane + index
+                source = slow[lane] if index % 4 == 3 else fast[lane]
+                evaluations[(slot + turn) % 4] = cpe.Evaluation(
+                    opcode=OP_INV if (index + index // 4) % 2 else OP_BUF,
                     source_a=source.slot,
-                    destination=program.claim(lane, 64 * group + offset),
-                    export=1, export_number=number))
-                program.xtable[number] = {reader: program.claim(reader,
-                                                                 16 + order % 8)}
+                    destination=program.claim(lane, slot),
+                    export=1, export_number=number)
+                program.xtable[number] = {
+                    reader: program.claim(reader, IMPORT_BASE + index)}
             program.bundle(lane, evaluations)
+
+    # parity trees behind the barrier
     for lane in range(cpe.LANES):
-        writer = (lane - 1) % cpe.LANES
-        for half in range(2):
+        free = [slot for slot in range(UPPER_HALF, SLOT_LIMIT)
+                if slot not in program.used[lane]]
+        clocks = [program.claim(lane, slot)
+                  for slot in free[:cpe.DERIVED_CLOCKS // cpe.LANES]]
+        for first in range(0, len(clocks), 4):
+            for half in range(2):
+                evaluations = []
+                for position in range(4):
+                    leaf = 4 * (first + 2 * half) + 2 * position
+                    evaluations.append(cpe.Evaluation(
+                        opcode=OP_XOR, source_a=IMPORT_BASE + leaf,
+                        source_b=IMPORT_BASE + leaf + 1,
+                        destination=TEMPORARY_BASE + 4 * half + position))
+                program.bundle(lane, evaluations,
+                               mark=int(first == 0 and half == 0))
             evaluations = []
             for position in range(4):
-                order = 8 * writer + 4 * half + position
+                clock = first + position
                 evaluations.append(cpe.Evaluation(
-                    opcode=OP_BUF, source_a=16 + order % 8,
-                    destination=program.claim(lane, 300 + order % 8),
-                    derived=1, clock=order))
-            program.bundle(lane, evaluations, mark=int(half == 0))
+                    opcode=OP_XOR, source_a=TEMPORARY_BASE + 2 * position,
+                    source_b=TEMPORARY_BASE + 2 * position + 1,
+                    destination=clocks[clock], derived=1,
+                    clock=len(clocks) * lane + clock))
+            program.bundle(lane, evaluations)
     return program
 
 
 def old_value_sweep(case):
-    """Every export toggles, so each one falls from 1 to 0 in every turn
-    and is lost if its old value reads 0."""
+    """The fast input toggles in every step and the slow one in the first
+    and third, so every export falls from 1 to 0 once in each program and
+    is lost if its old value reads 0. Each derived clock has three fast
+    leaves and one slow leaf, and flips in the second step only."""
     previous = None
-    for turn in range(4):
-        program = old_value_setting(turn)
+    for pairs in old_value_pairs():
+        program = old_value_setting(pairs)
         program.load(case, previous)
-        for _ in range(3):
-            for net in program.role("clock"):
+        for step in range(3):
+            for net in program.role("fast"):
                 net.value ^= 1
+            if step != 1:
+                for net in program.role("slow"):
+                    net.value ^= 1
             program.step(case)
         previous = program
 

@@ -475,6 +475,16 @@ class Sweeps(unittest.TestCase):
         groups = make_cases.SLOT_LIMIT // 64
         self.assertEqual(len(imports), cpe.LANES * 2 * (64 + groups))
 
+    def test_old_value_sweep_covers_upper_half(self):
+        written = set()
+        for pairs in make_cases.old_value_pairs():
+            program = make_cases.old_value_setting(pairs)
+            for lane, _, position, evaluation in placed(program):
+                if evaluation.export:
+                    written.add((lane, evaluation.destination, position))
+        upper = make_cases.SLOT_LIMIT - make_cases.UPPER_HALF
+        self.assertEqual(len(written), cpe.LANES * upper * 4)
+
     def test_bypass_sweep_pairs(self):
         program = make_cases.bypass_setting(random.Random(6))
         real = set()
