@@ -16,6 +16,6 @@ set layer_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.10}
 
 # The detailed router did not converge within a session at these
 # settings (27,126 violations after its first pass, about 16 minutes a
-# pass at nine threads). The first full pass of the lane stops after
-# four passes, and sign-off counts the markers left.
+# pass at nine threads). The first full pass of the lane ends after
+# iteration 4, the fifth pass, and sign-off counts the markers left.
 set detailed_route_passes 4
