@@ -1,0 +1,73 @@
+==========================================
+R09 First full pass: routing, GDS, sign-off
+==========================================
+
+1 Run
+=====
+
+Every level was taken to GDS and signed off whole, however dirty, so that
+the real misses are known. The partitions are those of R07 and the top
+that of R08. The top was routed against the partitions' views from their
+clock tree databases (``ABSTRACT_SOURCE=5_cts``), and its GDS holds the
+routed partitions' GDS. The commands were:
+
+.. code-block:: text
+
+   make route LEVEL=cpe_lane THREADS=9
+   make finish LEVEL=cpe_lane THREADS=8
+   make route LEVEL=felting_cpe ABSTRACT_SOURCE=5_cts THREADS=4
+   make finish LEVEL=felting_cpe ABSTRACT_SOURCE=5_cts THREADS=8
+   signoff run -j N signoff/LEVEL.toml --record --out build/signoff/LEVEL
+
+2 Lane routing
+==============
+
+The lane's detailed router did not converge. With the layer adjustments of
+R07 (M2 0.40, M3 to M5 0.10) and the stage's limit of four passes, its
+violations fell from 27,126 after the first pass to 16,799, 16,724, 9,026
+and 6,751 after the fifth, at 16 to 25 minutes a pass on nine threads
+(detailed route 7,355 s in all). The limit is ``-droute_end_iter 4``, which
+ends after iteration 4, the fifth pass. The last pass left these:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    333      0    168      0
+   EOL                  0    187      0    306      0     95      0     50
+   Metal Spacing       15    148      0    717      0     72      0     56
+   Short                0    520     83    929     16    246      8    103
+   eolKeepOut           0    852      0   1062      0    602      0    183
+
+The stage summary gave -40.3 ps of setup at global route before repair,
++0.3 ps after the two setup repairs, and -1.9 ps of hold after repair at
+the fast corner, all with global route parasitics. The stage's last line,
+which prints the summary, failed with ``invalid command name "k"``,
+because ``flow/route.tcl`` had been edited while the stage ran and
+OpenROAD reads its script as it goes. The database and the summary had
+been written by then. The stage's record was written by hand for the
+committed script, which differs from the one that ran only in a
+legalisation option that is empty for the lane.
+
+Global routing had no overflow, and the logic area is 40 to 55% full in
+5 um bins, so neither the track count nor the placement density explains
+the count alone. The lane's grid has an M5 strap every 1.08 um (VDD and
+VSS at a 2.16 um pitch), each joined to the M2 rails by a via stack every
+0.54 um, which puts a V2 to V4 stack about every 1.08 um along every row.
+The cut spacing markers on V3 and V4 and the spacing markers on M3 point
+at those stacks. This is a reasoned cause, not yet a shown one.
+
+A sparser grid was tried on a copy of the same floorplan: M5 straps every
+5.4 um (VDD and VSS at a 10.8 um pitch) in place of every 1.08 um. The
+placement came out the same (setup +6.4 ps, 28,759 cells), and the trial
+route after placement, at 0.25 on every layer, overflowed by 14 in place
+of 6,198, because the stacks had taken 10% of M3 and 14% of M5:
+
+.. code-block:: text
+
+   grid           M3 tracks   M5 tracks   M3 usage   overflow
+   2.16 um pitch  302,541     212,875     78.6%      6,198
+   10.8 um pitch  335,598     248,478     71.0%      14
+
+The copy was not routed further for lack of time, and the drop inside
+the lane with the sparser grid (limit 1%) has not been measured. The
+change is the first step of the lane's next pass.

@@ -17,8 +17,9 @@ The picture, made by `flow/picture.py`, shows the placed top (R02): from west to
 `u_lane3`, and the top cells in the channels and regions. Red marks the
 global-route cells of the trial route that overflow.
 
-**The design is not signed off.** It has been placed at every level; the
-clock tree, routing and sign-off are in progress (see Status).
+**The design is not signed off.** The exchange partition is signed off;
+the lane and the top have a first GDS and sign-off run with open misses
+(see Status).
 
 ## Targets and results
 
@@ -28,25 +29,25 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | placed (ideal clock): lane +38.2 ps, exchange +95.9 ps, top +46.0 ps; lane after its clock tree +7.6 ps; exchange in sign-off timing +10.9 ps | R02 (28d3541), R06, R05 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | exchange in sign-off timing +7.0 ps; lane after its clock tree +9.1 ps (flow report); top not yet | R05, R06 |
-| Hold buffers | under 8% of cell area | exchange 4.34%, lane 2.26% | R04, R06 |
-| SLVT share | at most 25% of cells | 0% at every level (placed) | R02 |
-| Cells as placed | about 122,000 | 135,640 (4 x 29,153 + 4,170 + 14,858) at VALUE_DEPTH 384, the smallest accepted depth | R01, R02 |
-| Outline | 2:1, west to east | 362.88 x 181.44 um | R02 |
-| Starting utilisation | 53% per partition | lane 53.4%, exchange 43.6% (missed, see pending) | R02 |
-| Channels | at most 12 um | 12 um or less | R02 |
-| Routing layers | partitions M1 to M5, top to M7 | set in the flow; exchange routed on M1 to M5 with 0 router markers | R04 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane after its clock tree -2.0 ps; top after its clock tree -7.4 ps, after repair at global route +4.2 ps | R07, R08 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | exchange in sign-off timing +8.8 ps; lane after its clock tree +7.9 ps; top after its clock tree +9.8 ps (flow reports) | R07, R08 |
+| Hold buffers | under 8% of cell area | exchange 4.34%, lane 2.47%, top 4.38%, assembled 2.78% (`make check-hold_buffers`) | R07, R08 |
+| SLVT share | at most 25% of cells | lane 0.0%, exchange 0.0%, top 0.2%, assembled 0.0% (`make check-vt_share`) | R07, R08 |
+| Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
+| Outline | 2:1, west to east | 367.2 x 183.6 um, derived from the measured partition areas (specification 6.6) | R07 |
+| Starting utilisation | 53% per partition | lane 53.1%, exchange 42.2% (missed, see pending) | R07 |
+| Channels | at most 12 um | 9.936 and 11.664 um | R07 |
+| Routing layers | partitions M1 to M5, top to M7 | set in the flow; the exchange routed on M1 to M5 with 0 router markers | R07 |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | CI run of signoff mutants, 6a80ab3 |
-| RTL coverage | 90% lines and branches | 99.5% lines, 99.3% branches | CI run of signoff coverage, 6a80ab3 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | partition trees alone: exchange 263.7 ps at SS with 10.3 ps spread at its flops, lane 255.7 ps with 42.9 ps; the H-tree has not been built on the real top | R04, R06 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run --only mutants` at b68b264 |
+| RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | top's flops 504.4 ps mean and 535.1 ps at most, spread 73.8 ps; H-tree taps within 12.5 ps (SS) and 10.7 ps (FF) | R08 |
 | Neighbour hold, flat | slack >= 0 at SS and FF | not measured (needs every level routed) | |
 | Static IR drop | 3% (1% partition, 2% top) | not measured | |
-| DRC and LVS | no error beyond a stock block's | exchange: signoff drc and lvs pass; lane and top not run | R05 |
+| DRC and LVS | no error beyond a stock block's | exchange: sign-off drc and lvs pass | R07 |
 
 ## Layout of the repository
 
@@ -91,6 +92,7 @@ make place LEVEL=cpe_lane           # one level through placement
 make place LEVEL=felting_cpe        # the top, with partition views
 make checks                         # the project's own checks
 signoff run signoff/cpe_lane.toml   # sign-off of one level
+make signoff                        # every level to GDS, sign-off and own checks
 ```
 
 Stages are redone when the content of their inputs changes. `THREADS` sets
@@ -99,20 +101,30 @@ to a cache folder.
 
 ## Status
 
-The RTL, the testbench and the reference model are complete at full size,
-and all twelve bench runs pass on the RTL. Every level has been synthesised
-and placed at VALUE_DEPTH 384 (R01, R02). The exchange partition has been
-taken through clock tree, routing and GDS (R04) and through a first whole
-sign-off run, which passed 19 checks, among them slack, DRC and LVS, and
-failed on a name clash in its final netlist that the clock-tree stage no
-longer makes (R05). The lane has its clock tree; its detailed routing and
-the top's routing have not been finished. The top's trial route overflows
-on M6 over the exchange (R02). The H-tree, flat timing, IR drop and the
-top's DRC and LVS have not been run, and the RTL is not frozen. Nothing is
-signed off. Open items stand in `signoff/pending`.
+The RTL is frozen at commit 2074b41 (the last change gave each lane its own
+`bar_release` flop). From here on an RTL change needs a reason from a
+report, a review or a failing test. The testbench, the reference model and
+the RTL are complete at full size, and all twelve bench runs pass on the
+RTL, with coverage in CI (99.5% of lines, 99.3% of branches at 6a80ab3).
 
-The RTL checks were changed after the runs above (they now arm on a full
-reset, for gate-level runs), so the next build redoes every stage from
-synthesis. The exchange then keeps its 706 flops, and its cell count moves
-from 4,016 to 3,821 with ABC's ordering; no equivalence proof has been run
-between the two netlists.
+The outline is derived from the measured partition areas at 53% and
+channels of at most 12 um (specification 6.6): 367.2 x 183.6 um, with
+lanes 67.392 um wide (53.1%), the exchange 26.352 um wide (42.2%, see
+pending), an 8.64 um west region and a 19.44 um east region (R07).
+
+The first full pass (R07 to R09) took every level to GDS:
+
+- `cpe_exchange` is signed off: `SIGNOFF PASS`, 28 checks, with +10.8 ps
+  of setup slack at SS and +8.8 ps of hold slack at FF (R07).
+- `cpe_lane` was routed with a limit of five detailed passes, since its
+  router did not converge. Its GDS holds the markers left, and its
+  sign-off run fails where they fall (R09). A sparser M5 grid lowered the
+  trial route's overflow from 6,198 to 14 on the same placement, which is
+  the lead for the next pass.
+- `felting_cpe` was placed in fences by column, with the egress alone in
+  the east region (trial overflow 270 against 12,164), given its scripted
+  H-tree (taps within 12.5 ps) and region trees (R08), and routed with a
+  limit of two detailed passes (R09).
+
+Nothing but the exchange is signed off. Open items stand in
+`signoff/pending`, each with its figure.
