@@ -71,3 +71,65 @@ of 6,198, because the stacks had taken 10% of M3 and 14% of M5:
 The copy was not routed further for lack of time, and the drop inside
 the lane with the sparser grid (limit 1%) has not been measured. The
 change is the first step of the lane's next pass.
+
+3 Lane sign-off
+===============
+
+``signoff run -j 5 signoff/cpe_lane.toml --record`` took 36 minutes:
+
+.. code-block:: text
+
+   figures: bench_pass_cycles=304 synth_cells=29442 die_area_um2=12373
+   core_area_um2=12179 cell_area_um2=3792.8 wire_length_um=3.3536e+05
+   power_mw=17.726 period_ns=1.176 setup_slack_ns=-0.07282
+   hold_slack_ns=-0.00259 timed_endpoints=10472
+   SIGNOFF FAIL cpe_lane (not signed off): 22 passed; failed: routing, drc,
+   lvs, slack, electrical
+
+The five failures follow from the unfinished route and are listed in
+``signoff/pending``. LVS found 110 shorts and the deck found spacing
+markers on M4, M5 and V4 at x 39 to 47 um and y 59 to 77 um, just below
+the SRAM seam, where the routing check also found 333 V3 cut spacings
+against VDD stacks. Setup missed by 72.8 ps at SS on 260 of 5,183
+endpoints (``u_values.gen_group[5].value[53]`` to
+``u_state.latch_pending[46]``), hold by 2.6 ps at FF on ``dist_data[114]``,
+and 110 pins exceed the 0.32 ns slew limit at SS. Static drop was 0.092%
+of the supply against the 1% share, so a sparser grid has room. Grid,
+structure, equivalence, crossings, power, IR drop, the bench, gate-level
+simulation, coverage (100% of lines and branches of the lane) and mutants
+passed.
+
+The mutant check passed its bounds (26 of 30, 19 of 20 control) with
+these survivors, listed as open weaknesses of the bench: a divider's
+next_count bit 7 stuck at 0 and its write condition stuck at 0
+(``cpe_state_file.sv`` line 125), ``u_queue.direct`` stuck at 1
+(``cpe_export_queue.sv`` line 145), a constant bit of
+``eval_group[p] & group_old`` inverted (``cpe_value_file.sv`` line 243), and
+``last_committed[21]`` stuck at 0 (``cpe_state_file.sv`` line 163). No
+better test has been written for them yet.
+
+4 Top routing
+=============
+
+The top's global route, with nothing of M6 held back, ended without
+overflow. Repair at global route buffered the long port and bus nets. One
+such buffer stood over the middle of a lane, 34 um from the nearest row,
+beyond the legaliser's search (DPL-0036), so the top's route stage now
+searches 40 um. The first detailed pass took 50 minutes at four threads
+and left 3,795 violations, and the run was restarted at ten threads with a
+limit of two passes:
+
+.. code-block:: text
+
+   setup WNS at global route, slow    -68.6 ps
+   hold WNS at global route, fast     -17.9 ps
+   setup WNS after repair, slow       4.2 ps
+   hold WNS after repair, fast        5.5 ps
+   global route overflow              0
+   routed wire length                 316069 um
+   router DRC markers                 630
+   detailed route time                2822 s
+
+The 630 markers left after the second pass are spread over M1 to M7,
+mostly spacing and end-of-line markers on M2 and M3, which the top uses
+only in its regions and channels.
