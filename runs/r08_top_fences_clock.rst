@@ -1,6 +1,6 @@
-=========================================
+==========================================
 R08 Top by fences, H-tree and region trees
-=========================================
+==========================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-==========================================
+============================================
 R09 First full pass: routing, GDS, sign-off
-==========================================
+============================================
 
 1 Run
 =====

@@ -13,5 +13,16 @@ cpe_exchange,synth_cells,3537
 cpe_exchange,timed_endpoints,3352
 cpe_exchange,wire_length_um,34315.1
 cpe_lane,bench_pass_cycles,304
+cpe_lane,cell_area_um2,3792.83
+cpe_lane,core_area_um2,12178.6
+cpe_lane,die_area_um2,12373.2
+cpe_lane,excepted_endpoints,0
+cpe_lane,exceptions,4
+cpe_lane,hold_slack_ns,-0.00259
+cpe_lane,period_ns,1.176
+cpe_lane,power_mw,17.7256
+cpe_lane,setup_slack_ns,-0.07282
 cpe_lane,synth_cells,29442
+cpe_lane,timed_endpoints,10472
+cpe_lane,wire_length_um,335361
 felting_cpe,bench_pass_cycles,304
