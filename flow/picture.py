@@ -41,7 +41,7 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = stage == "6_final"
 options.lefdef_config.produce_obstructions = True
 options.lefdef_config.obstructions_suffix = ".OBS"
 
@@ -65,6 +65,13 @@ styles = {
 }
 if level != "felting_cpe":
     styles["M5"] = (0x3d7fe8, 1)
+
+# A routed top shows its M6 and M7 wires over the partitions. Its fill
+# cells would cover the channels with outlines, so none are drawn.
+if stage == "6_final" and level == "felting_cpe":
+    del styles["OUTLINE"]
+    styles["M6"] = (0x2bb673, 0)
+    styles["M7"] = (0xe8a33d, 0)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -10,12 +10,14 @@ copies of a hardened lane partition (`cpe_lane`, two 256x128 SRAMs each), one
 exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 (`felting_cpe`).
 
-![Placed top level: lanes, exchange and channels](doc/pictures/felting_cpe_place.png)
+![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py`, shows the placed top (R02): from west to east the lanes
-`u_lane0` and `u_lane1`, the exchange, the mirrored lanes `u_lane2` and
-`u_lane3`, and the top cells in the channels and regions. Red marks the
-global-route cells of the trial route that overflow.
+The picture, made by `flow/picture.py` from the routed top of R09, shows
+from west to east the lanes `u_lane0` and `u_lane1`, the exchange, the
+mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
+partitions are grey, the top's M6 wires green and its M7 wires orange. The
+M7 wires over the east half of `u_lane3` belong to the egress decode in the
+east region.
 
 **The design is not signed off.** The exchange partition is signed off;
 the lane and the top have a first GDS and sign-off run with open misses
