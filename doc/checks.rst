@@ -161,9 +161,10 @@ Cross-lane change to readable in every lane lane 0 result register (W) written  
 =============
 
 ``flat_timing`` runs one OpenSTA session for each corner (``CORNER`` slow or
-fast). It reads ``build/<level>/6_final.v`` of the three levels, links
-``felting_cpe`` and reads the parasitics that sign-off extracted, from
-``build/signoff/<level>/parasitics/<corner>.spef``. The partition files are
+fast). It reads the netlists that sign-off wrote for the three levels
+(``build/signoff/<level>/layout/final.v``), links ``felting_cpe`` and reads
+the parasitics that sign-off extracted from them, from
+``build/signoff/<level>/parasitics/SS.spef`` or ``FF.spef``. The partition files are
 read once for each copy with ``read_spef -path``. The constraints are
 ``constraints/felting_cpe.func.sdc`` with the clock tree built, and the SRAMs
 are derated by a further 10% as in the partition constraints. A missing SPEF
@@ -190,7 +191,8 @@ Skew at flops                   spread of the midway arrivals at flops          
 =============================== ================================================ ==========
 
 Neighbour hold takes the worst hold path of each endpoint within 100 ps of
-the limit and sorts it by the regions of its launch and capture. A path
+the limit and sorts it by the regions of its launch and capture. The launch
+is the last pin of the path that is not on the clock network. A path
 between regions that is not the worst at its endpoint is judged through the
 hold WNS only. The report of each corner is written to
 ``build/checks/flat_timing/<corner>.txt``.
@@ -221,10 +223,16 @@ Input                                     Command                               
 7 Open items
 ============
 
-Flat timing needs the routed netlists and the sign-off parasitics of all
-three levels. Until they exist it has been run only on the synthesized
-netlists (``NETLIST_STAGE=1_synth``) without parasitics, at both corners,
-where every step ran. It failed there on the missing SPEF files, on 996 tap
-pins on the single ``clk`` net, and on timing that has no clock tree behind
-it. With ``flat_timing_zero_spread.txt`` it also reported the tap spread as a
-failure. None of its figures has yet been measured on a routed block.
+Flat timing was first run on the routed block in R09. Two faults of the
+script were found there by reading its output, and both are fixed. The
+window of the neighbour hold search was given in seconds, while
+``find_timing_paths`` takes the library's unit (ps), so only failing paths
+were sorted. The launch of a path was taken from its first pin, which is the
+clock port once the tree is propagated, so every pair read as a path from
+the top. No bad input has yet been written for either fault.
+
+Before R09 the check had been run only on the synthesized netlists without
+parasitics, at both corners, where every step ran. It failed there on the
+missing SPEF files, on 996 tap pins on the single ``clk`` net, and on timing
+that has no clock tree behind it. With ``flat_timing_zero_spread.txt`` it
+also reported the tap spread as a failure.

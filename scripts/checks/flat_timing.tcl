@@ -6,7 +6,6 @@
 source scripts/checks/common.tcl
 
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set stage       [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "6_final"}]
 set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "scripts/checks/limits.txt"}]
 set check       "flat_timing $corner"
 set partitions  {u_lane0 cpe_lane u_lane1 cpe_lane u_lane2 cpe_lane u_lane3 cpe_lane u_exchange cpe_exchange}
@@ -33,9 +32,11 @@ switch $corner {
 # Inputs
 # ------------------------------------------------------------------
 
+# Every level's netlist and parasitics as sign-off wrote them, so that
+# their names agree.
 set netlists {}
 foreach level $check_levels {
-  set path build/$level/$stage.v
+  set path build/signoff/$level/layout/final.v
   if {![file isfile $path]} {
     fail "$path does not exist"
   }
@@ -49,7 +50,7 @@ if {[llength $failures] > 0} {
 # fails the check, and the rest is still timed and reported.
 set parasitics {}
 foreach level $check_levels {
-  set path build/signoff/$level/parasitics/$corner.spef
+  set path build/signoff/$level/parasitics/$process.spef
   if {[file isfile $path]} {
     dict set parasitics $level $path
   } else {
@@ -131,21 +132,36 @@ if {$hold < [limit hold_slack_min_ps]} {
 
 # The worst hold path of every endpoint with less than 100 ps above the
 # limit is sorted by the regions of its launch and capture.
-set window [expr {([limit neighbour_hold_min_ps] + 100.0) * 1e-12}]
+# find_timing_paths takes the library's time unit (ps for this kit),
+# not seconds. A window in seconds let through only the failing paths.
+set window [sta::time_sta_ui [expr {([limit neighbour_hold_min_ps] + 100.0) * 1e-12}]]
 set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $window]
 set neighbour {}
+# A path's pins run from its endpoint back through the launching
+# register to the clock port, so the launch is the last pin that is not
+# on the clock network.
+proc launch_pin {pins} {
+  foreach pin [lreverse $pins] {
+    if {![sta::is_clock $pin]} {
+      return $pin
+    }
+  }
+  error "no data pin on the path to [get_full_name [lindex $pins 0]]"
+}
+
 foreach path_end $ends {
   set pins    [[$path_end path] pins]
+  set first   [launch_pin $pins]
   set capture [region_of [get_full_name [lindex $pins 0]]]
-  set launch  [region_of [get_full_name [lindex $pins end]]]
+  set launch  [region_of [get_full_name $first]]
   if {$capture eq $launch} {
     continue
   }
   set slack [ps [$path_end slack]]
   set key "$launch -> $capture"
   if {![dict exists $neighbour $key] || $slack < [lindex [dict get $neighbour $key] 0]} {
-    dict set neighbour $key [list $slack [get_full_name [lindex $pins end]] [get_full_name [lindex $pins 0]]]
+    dict set neighbour $key [list $slack [get_full_name $first] [get_full_name [lindex $pins 0]]]
   }
 }
 note "neighbour hold: [llength $ends] endpoints within 100 ps of the limit, [dict size $neighbour] region pairs"
@@ -359,4 +375,4 @@ if {$tap_spread ne ""} {
 if {$flops > 0} {
   append summary [format ", insertion %.1f ps, skew %.1f ps" $latest $skew]
 }
-finish $check "$summary ($stage.v, [dict size $parasitics] of 3 SPEF files)"
+finish $check "$summary (sign-off netlists, [dict size $parasitics] of 3 SPEF files)"
