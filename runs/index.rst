@@ -138,6 +138,24 @@ produce the figure.
      - \-
      - \-
      - 2,367
+   * - R09
+     - cpe_lane
+     - GDS, sign-off
+     - -72.8
+     - -7,032
+     - -2.6
+     - 0
+     - 6,751
+     - 3,793
+   * - R09
+     - felting_cpe
+     - GDS
+     - +20.6
+     - 0
+     - -5.5
+     - 0
+     - 630
+     - 2,511
 
 The records of the runs that decided something are:
 
@@ -149,6 +167,7 @@ The records of the runs that decided something are:
 - R06 Lane clock tree and first detailed route (``r06_lane_clock_route.rst``)
 - R07 Partitions at 183.6 um, rebuilt (``r07_partitions.rst``)
 - R08 Top by fences, H-tree and region trees (``r08_top_fences_clock.rst``)
+- R09 First full pass: routing, GDS, sign-off (``r09_first_full_pass.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.

@@ -133,3 +133,75 @@ limit of two passes:
 The 630 markers left after the second pass are spread over M1 to M7,
 mostly spacing and end-of-line markers on M2 and M3, which the top uses
 only in its regions and channels.
+
+The finish stage reported +20.6 ps of setup at SS and -5.5 ps of hold at
+FF on one endpoint, with the flow's own extraction. The routed top is
+drawn in ``doc/pictures/felting_cpe_route.png``.
+
+5 Top sign-off
+==============
+
+``signoff run -j 12 signoff/felting_cpe.toml --record`` was started on the
+top's GDS, which holds the routed partitions. The checks that had ended
+when this record was written gave:
+
+.. code-block:: text
+
+   FAIL  structure    112 unread inputs: stim_data[239:128]
+   FAIL  electrical   slew/func/SS: 428 pins over; worst _15680_/A 0.7138 ns
+   FAIL  slack        hold/func/FF: -0.005472 ns,
+                      g_channel[0].u_station.imp_slot[9] to
+                      g_channel[1].u_station.dist_data[25]/SI; 1 of 5273 endpoints
+   FAIL  routing      630 markers of the unfinished route
+   FAIL  ir           drop/VDD: 5.358 % (at most 2), 37.5 mV at u_exchange
+                      drop/VSS: 2.3256 % (at most 2), 16.3 mV at u_exchange
+
+Lock, size, design, equivalence, placement, crossings, parasitics, grid,
+corners, macros, RTL, exceptions, clocks, constraints, SDC, bench,
+gate-level simulation, coverage and power passed. No packet type uses
+stim_data[239:128] (interface 4.2), so those inputs are now allowed in the
+configuration with that reason. The other misses stand in
+``signoff/pending``. The drop at the top peaks over the exchange, whose M5
+pins meet the fewest M8 straps; this is reasoned, not shown.
+
+6 Own checks on the assembled block
+===================================
+
+The project's checks were run on the finished databases and on
+sign-off's netlists and parasitics:
+
+.. code-block:: text
+
+   scan_shift: PASS ... felting_cpe 12 chains of 1225/1225/1225/1225/1225/
+     1225/1225/1225/355/354/1113/1112 flops, 1289 bits each in 2514 cycles
+   vt_share: PASS cpe_lane 0.1 %, cpe_exchange 0.0 %, felting_cpe 0.2 %,
+     assembled 0.1 % SLVT (limit 25.0 %)
+   hold_buffers: PASS cpe_lane 2.47 %, cpe_exchange 4.34 %,
+     felting_cpe 4.17 %, assembled 2.76 % of cell area (limit 8.0 %)
+   flat_timing slow: FAIL setup -72.8 ps, hold 13.3 ps, neighbour hold
+     68.1 ps, tap spread 5.5 ps, insertion 485.4 ps, skew 76.6 ps
+   flat_timing fast: FAIL setup 196.9 ps, hold -6.0 ps, neighbour hold
+     11.4 ps, tap spread 4.4 ps, insertion 324.4 ps, skew 61.3 ps
+
+The worst neighbour hold paths are the exchange's ``imp_slot[63]`` to lane
+3's station (+11.4 ps at FF), lane 3's ``dck_valid[0]`` to its station
+(+17.9 ps) and station 0's ``dist_data[114]`` into lane 0 (+24.5 ps). Flat
+setup fails inside the lanes, as the lane's own sign-off does, and flat
+hold on the top's station scan path above.
+
+The first run of flat timing showed two faults of the script, which were
+found by reading its output. Its neighbour hold window was given in
+seconds where ``find_timing_paths`` takes ps, so only failing paths were
+sorted, and the launch of each path was read from the clock port, so every
+pair looked like a path from the top. Both are fixed, and the figures above
+come from the fixed script. ``make check-utilisation`` failed on the
+exchange's 41.2% at the floorplan, as listed in ``signoff/pending``.
+
+7 Not run or not finished
+=========================
+
+- The partition views of the top came from the partitions' clock tree
+  databases, not from the routed ones. Flat timing, which reads the routed
+  partitions, is the figure to trust across the boundaries.
+- The sparser lane grid was not routed, and its drop not measured.
+- No ECO stage was written for the last violations.

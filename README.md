@@ -16,7 +16,7 @@ The picture, made by `flow/picture.py` from the routed top of R09, shows
 from west to east the lanes `u_lane0` and `u_lane1`, the exchange, the
 mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
 partitions are grey, the top's M6 wires green and its M7 wires orange. The
-M7 wires over the east half of `u_lane3` belong to the egress decode in the
+M7 wires over the east half of `u_lane3` lie beside the egress decode in the
 east region.
 
 **The design is not signed off.** The exchange partition is signed off;
@@ -31,10 +31,10 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane after its clock tree -2.0 ps; top after its clock tree -7.4 ps, after repair at global route +4.2 ps | R07, R08 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | exchange in sign-off timing +8.8 ps; lane after its clock tree +7.9 ps; top after its clock tree +9.8 ps (flow reports) | R07, R08 |
-| Hold buffers | under 8% of cell area | exchange 4.34%, lane 2.47%, top 4.38%, assembled 2.78% (`make check-hold_buffers`) | R07, R08 |
-| SLVT share | at most 25% of cells | lane 0.0%, exchange 0.0%, top 0.2%, assembled 0.0% (`make check-vt_share`) | R07, R08 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane in sign-off timing -72.8 ps (unfinished route); top in sign-off timing met at SS; assembled block flat -72.8 ps, inside the lanes | R07, R09 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | exchange +8.8 ps and lane -2.6 ps in sign-off timing; top -5.5 ps on one station scan path; assembled block flat -6.0 ps | R07, R09 |
+| Hold buffers | under 8% of cell area | lane 2.47%, exchange 4.34%, top 4.17%, assembled 2.76% (`make check-hold_buffers`) | R09 |
+| SLVT share | at most 25% of cells | lane 0.1%, exchange 0.0%, top 0.2%, assembled 0.1% (`make check-vt_share` on the finished databases) | R09 |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
 | Outline | 2:1, west to east | 367.2 x 183.6 um, derived from the measured partition areas (specification 6.6) | R07 |
 | Starting utilisation | 53% per partition | lane 53.1%, exchange 42.2% (missed, see pending) | R07 |
@@ -46,10 +46,10 @@ made it.
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
 | Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run --only mutants` at b68b264 |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | top's flops 504.4 ps mean and 535.1 ps at most, spread 73.8 ps; H-tree taps within 12.5 ps (SS) and 10.7 ps (FF) | R08 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | not measured (needs every level routed) | |
-| Static IR drop | 3% (1% partition, 2% top) | not measured | |
-| DRC and LVS | no error beyond a stock block's | exchange: sign-off drc and lvs pass | R07 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 485.4 ps, 76.6 ps and 5.5 ps at SS; 324.4 ps, 61.3 ps and 4.4 ps at FF | R09 |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +68.1 ps at SS, +11.4 ps at FF (`make check-flat_timing`) | R09 |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.12%, lane 0.09%, top 5.36% on VDD at the exchange (missed, see pending) | R07, R09 |
+| DRC and LVS | no error beyond a stock block's | exchange: sign-off drc and lvs pass; lane: 110 LVS shorts and DRC markers from its unfinished route; top: see R09 | R07, R09 |
 
 ## Layout of the repository
 
@@ -119,14 +119,21 @@ The first full pass (R07 to R09) took every level to GDS:
 - `cpe_exchange` is signed off: `SIGNOFF PASS`, 28 checks, with +10.8 ps
   of setup slack at SS and +8.8 ps of hold slack at FF (R07).
 - `cpe_lane` was routed with a limit of five detailed passes, since its
-  router did not converge. Its GDS holds the markers left, and its
-  sign-off run fails where they fall (R09). A sparser M5 grid lowered the
-  trial route's overflow from 6,198 to 14 on the same placement, which is
-  the lead for the next pass.
+  router did not converge, and left 6,751 markers. Its sign-off passed 22
+  checks and failed routing, drc, lvs (110 shorts), slack (-72.8 ps at SS)
+  and electrical (R09). A sparser M5 grid lowered the trial route's
+  overflow from 6,198 to 14 on the same placement, which is the lead for
+  the next pass.
 - `felting_cpe` was placed in fences by column, with the egress alone in
   the east region (trial overflow 270 against 12,164), given its scripted
-  H-tree (taps within 12.5 ps) and region trees (R08), and routed with a
-  limit of two detailed passes (R09).
+  H-tree and region trees (R08), and routed with a limit of two detailed
+  passes, which left 630 markers (R09). Its sign-off misses slew, one hold
+  path of 5.5 ps, routing and static drop (5.36% at the exchange against
+  2%).
+- On the assembled block, flat timing in OpenSTA gives neighbour hold of
+  +11.4 ps at FF, H-tree taps within 5.5 ps, insertion of 485.4 ps and skew
+  of 76.6 ps at the flops, and misses setup inside the lanes. The scan
+  shift simulation flushes all twelve chains of the routed netlists.
 
 Nothing but the exchange is signed off. Open items stand in
 `signoff/pending`, each with its figure.
