@@ -107,7 +107,8 @@ The RTL is frozen at commit 2074b41 (the last change gave each lane its own
 `bar_release` flop). From here on an RTL change needs a reason from a
 report, a review or a failing test. The testbench, the reference model and
 the RTL are complete at full size, and all twelve bench runs pass on the
-RTL, with coverage in CI (99.5% of lines, 99.3% of branches at 6a80ab3).
+RTL, with coverage in CI (99.5% of lines and 99.3% of branches in
+`signoff run --only coverage` at b68b264).
 
 The outline is derived from the measured partition areas at 53% and
 channels of at most 12 um (specification 6.6): 367.2 x 183.6 um, with
