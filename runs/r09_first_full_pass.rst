@@ -156,9 +156,14 @@ when this record was written gave:
    FAIL  ir           drop/VDD: 5.358 % (at most 2), 37.5 mV at u_exchange
                       drop/VSS: 2.3256 % (at most 2), 16.3 mV at u_exchange
 
+   FAIL  lvs          39 shorts: VDD to VSS to _00507_ to _03899_, ...
+                      (partitions traced to their pins only)
+
 Lock, size, design, equivalence, placement, crossings, parasitics, grid,
 corners, macros, RTL, exceptions, clocks, constraints, SDC, bench,
-gate-level simulation, coverage and power passed. No packet type uses
+gate-level simulation, coverage, power and mutants passed. The mutant
+check's two survivors (95 and 107, both control) are those listed in
+verification 7.3. No packet type uses
 stim_data[239:128] (interface 4.2), so those inputs are now allowed in the
 configuration with that reason. The other misses stand in
 ``signoff/pending``. The drop at the top peaks over the exchange, whose M5
