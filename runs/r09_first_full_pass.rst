@@ -210,3 +210,10 @@ exchange's 41.2% at the floorplan, as listed in ``signoff/pending``.
   partitions, is the figure to trust across the boundaries.
 - The sparser lane grid was not routed, and its drop not measured.
 - No ECO stage was written for the last violations.
+
+8 CI
+====
+
+A fresh clone of commit 084e0c9, run by ``.ci/run`` with an empty
+``HOME`` while the top's sign-off ran beside it, ended with
+``10 passed, 0 failed`` in about 21 minutes.
