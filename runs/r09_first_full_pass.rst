@@ -141,9 +141,19 @@ drawn in ``doc/pictures/felting_cpe_route.png``.
 5 Top sign-off
 ==============
 
-``signoff run -j 12 signoff/felting_cpe.toml --record`` was started on the
-top's GDS, which holds the routed partitions. The checks that had ended
-when this record was written gave:
+``signoff run -j 12 signoff/felting_cpe.toml --record`` ran on the top's
+GDS, which holds the routed partitions, in 45 minutes:
+
+.. code-block:: text
+
+   figures: bench_pass_cycles=304 synth_cells=15158 die_area_um2=67418
+   core_area_um2=67259 cell_area_um2=2511.1 wire_length_um=3.1607e+05
+   power_mw=86.564 period_ns=1.176 setup_slack_ns=0.014233
+   hold_slack_ns=-0.005472 timed_endpoints=11088
+   SIGNOFF FAIL felting_cpe (not signed off): 21 passed; failed: structure,
+   routing, ir, drc, lvs, slack, electrical, levels
+
+The failing checks gave:
 
 .. code-block:: text
 
@@ -158,10 +168,13 @@ when this record was written gave:
 
    FAIL  lvs          39 shorts: VDD to VSS to _00507_ to _03899_, ...
                       (partitions traced to their pins only)
+   FAIL  drc          markers on M4, M5, M7 and V4, most at x 350 to 366 um
+   FAIL  levels       cpe_lane: build/signoff/cpe_lane/report.json says FAIL
 
 Lock, size, design, equivalence, placement, crossings, parasitics, grid,
 corners, macros, RTL, exceptions, clocks, constraints, SDC, bench,
-gate-level simulation, coverage, power and mutants passed. The mutant
+gate-level simulation, coverage, power, goals and mutants passed. Setup
+was met at SS with +14.2 ps. The mutant
 check's two survivors (95 and 107, both control) are those listed in
 verification 7.3. No packet type uses
 stim_data[239:128] (interface 4.2), so those inputs are now allowed in the

@@ -31,7 +31,7 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane in sign-off timing -72.8 ps (unfinished route); top in sign-off timing met at SS; assembled block flat -72.8 ps, inside the lanes | R07, R09 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane in sign-off timing -72.8 ps (unfinished route); top in sign-off timing +14.2 ps; assembled block flat -72.8 ps, inside the lanes | R07, R09 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | exchange +8.8 ps and lane -2.6 ps in sign-off timing; top -5.5 ps on one station scan path; assembled block flat -6.0 ps | R07, R09 |
 | Hold buffers | under 8% of cell area | lane 2.47%, exchange 4.34%, top 4.17%, assembled 2.76% (`make check-hold_buffers`) | R09 |
 | SLVT share | at most 25% of cells | lane 0.1%, exchange 0.0%, top 0.2%, assembled 0.1% (`make check-vt_share` on the finished databases) | R09 |
