@@ -128,9 +128,10 @@ The first full pass (R07 to R09) took every level to GDS:
 - `felting_cpe` was placed in fences by column, with the egress alone in
   the east region (trial overflow 270 against 12,164), given its scripted
   H-tree and region trees (R08), and routed with a limit of two detailed
-  passes, which left 630 markers (R09). Its sign-off misses slew, one hold
-  path of 5.5 ps, routing and static drop (5.36% at the exchange against
-  2%).
+  passes, which left 630 markers (R09). Its sign-off passed 21 checks,
+  met setup with +14.2 ps, and missed routing, drc, lvs (39 shorts), slew,
+  one hold path of 5.5 ps, static drop (5.36% at the exchange against 2%)
+  and levels (the lane's run fails).
 - On the assembled block, flat timing in OpenSTA gives neighbour hold of
   +11.4 ps at FF, H-tree taps within 5.5 ps, insertion of 485.4 ps and skew
   of 76.6 ps at the flops, and misses setup inside the lanes. The scan
