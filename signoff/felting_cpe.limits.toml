@@ -63,3 +63,13 @@ against   = "mean"
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 312
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 367.2 x 183.6 um, derived at RTL freeze from the partitions at 53%
+# starting utilization with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 67418
