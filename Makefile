@@ -39,7 +39,7 @@ LEVEL_FILES  = $(wildcard flow/$(LEVEL)/$(1).tcl)
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts route finish abstract partition-views
+.PHONY: synth floorplan pdn place cts route eco finish abstract partition-views
 .PHONY: place-all synth-all finish-all ci-flow check-flow check-floorplan early clean
 
 synth:
@@ -64,9 +64,9 @@ place: pdn
 	  $(OPENROAD) flow/place.tcl
 
 # The top builds its own H-tree before the region trees.
-CLOCK_FILES := flow/cts.tcl $(call LEVEL_FILES,cts)
+CLOCK_FILES := flow/cts.tcl flow/vt_swap.tcl $(call LEVEL_FILES,cts)
 ifeq ($(LEVEL),felting_cpe)
-CLOCK_FILES += flow/htree.tcl
+CLOCK_FILES += flow/htree.tcl flow/felting_cpe/repeaters.tcl
 PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
 endif
 
@@ -77,13 +77,20 @@ cts: place
 
 route: cts
 	@$(STAGE) route $(BUILD)/6_route.odb \
-	  flow/route.tcl $(call LEVEL_FILES,route) \
+	  flow/route.tcl flow/vt_swap.tcl $(call LEVEL_FILES,route) \
 	  $(LIBRARIES) $(CONSTRAINTS) $(BUILD)/5_cts.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
-finish: route
+# The ECO stage repairs what extraction of the routed wires shows, and
+# passes the database on unchanged when every figure has its margin.
+eco: route
+	@$(STAGE) eco $(BUILD)/6_eco.odb \
+	  flow/eco.tcl flow/vt_swap.tcl $(LIBRARIES) $(CONSTRAINTS) $(BUILD)/6_route.odb -- \
+	  $(OPENROAD) flow/eco.tcl
+
+finish: eco
 	@$(STAGE) finish $(BUILD)/6_final.gds \
-	  flow/finish.tcl $(LIBRARIES) $(BUILD)/6_route.odb $(PARTITION_GDS) -- \
+	  flow/finish.tcl $(LIBRARIES) $(BUILD)/6_eco.odb $(PARTITION_GDS) -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Each timing view is written in a session with one corner loaded,

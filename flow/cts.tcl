@@ -324,6 +324,12 @@ set before_hold  [sta::worst_slack -min -scene fast]
 # their smaller steps fit port paths that are tight on setup and hold.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
+# SLVT on the paths that are within 60 ps of failing. Routing cost the
+# lane about 80 ps of setup against placement in its first full pass,
+# so the margin is set here and refined at global route.
+source flow/vt_swap.tcl
+vt_swap_paths slow 60.0 0.15
+
 set_dont_use   [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -setup_margin 10

@@ -14,7 +14,7 @@ foreach script {flow/load_libraries.tcl flow/read_constraints.tcl} {
 }
 file mkdir $build/reports
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 source flow/load_libraries.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl

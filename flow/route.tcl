@@ -86,6 +86,8 @@ global_route -end_incremental -congestion_report_file $build/reports/route_conge
 # not lose the hold cell it needs.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+source flow/vt_swap.tcl
+vt_swap_paths slow 40.0 0.15
 set_dont_use   [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
@@ -101,6 +103,7 @@ global_route -end_incremental -congestion_report_file $build/reports/route_conge
 # first repair had met it, so setup is repaired once more on them.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+vt_swap_paths slow 20.0 0.15
 
 global_route -start_incremental
 detailed_placement {*}$legalise_options

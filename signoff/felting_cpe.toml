@@ -95,3 +95,12 @@ names  = [
   "stim_data[236]", "stim_data[237]", "stim_data[238]", "stim_data[239]"
 ]
 reason = "no packet type uses stim_data[239:128], and bits that a type does not list are ignored (interface 4.2)"
+
+# Where a top scan chain passes from one region clock tree to the next,
+# a latch open on the low phase of the launching flop's clock holds
+# each bit for half a cycle, so the skew between the trees cannot break
+# hold in shift. The latches sit on the scan input path only.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches between region clock trees on the top scan chains (flow/felting_cpe/cts.tcl)"

@@ -14,8 +14,6 @@
 # global router did not remove its overflow in 30 rounds.
 set layer_adjustments {M2 0.40 M3 0.10 M4 0.10 M5 0.10}
 
-# The detailed router did not converge within a session at these
-# settings (27,126 violations after its first pass, about 16 minutes a
-# pass at nine threads). The first full pass of the lane ends after
-# iteration 4, the fifth pass, and sign-off counts the markers left.
-set detailed_route_passes 4
+# The lane is routed to the router's own end. The first full pass had
+# ended after five passes with 6,751 markers under a strap every
+# 1.08 um; the grid now leaves the tracks that the router lacked.

@@ -6,6 +6,92 @@
 source flow/htree.tcl
 
 # ------------------------------------------------------------------
+# Lock-up latches between region trees
+# ------------------------------------------------------------------
+
+# A scan chain that passes from one region tree to the next gets a
+# latch that is open while the launching flop's clock is low. The next
+# flop then sees each bit half a cycle after it left, so the skew
+# between the two trees cannot break hold in shift. Without it, hold
+# failed by 5.5 ps at FF where a chain crossed into channel 1 (R09).
+proc clock_region {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    dict for {region region_net} $::region_nets {
+      if {$net eq $region_net} {
+        return $region
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+set chain_file $build/reports/scan_chains.txt
+if {![file exists $chain_file]} {
+  error "cts: $chain_file is missing, so the chains cannot get lock-up latches"
+}
+set chains {}
+set channel [open $chain_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    dict set chains $chain {}
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts: chain $chain lists $name, which the database does not hold"
+    }
+    dict lappend chains $chain $inst
+  }
+}
+close $channel
+
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockup_report [open $build/reports/scan_lockups.txt w]
+set lockups 0
+dict for {chain flops} $chains {
+  foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+    set from [clock_region [$launch findITerm CLK]]
+    set to   [clock_region [$capture findITerm CLK]]
+    if {$from eq "" || $to eq ""} {
+      error "cts: [$launch getName] or [$capture getName] is on no region tree"
+    }
+    if {$from eq $to} {
+      continue
+    }
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+    set scan_input [$capture findITerm SI]
+    set shifted [$scan_input getNet]
+    set held [odb::dbNet_create $block scan_lockup_$lockups]
+    $scan_input disconnect
+    $scan_input connect $held
+    [$latch findITerm D] connect $shifted
+    [$latch findITerm Q] connect $held
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    if {[$launch getGroup] ne "NULL"} {
+      [$launch getGroup] addInst $latch
+    }
+    puts $lockup_report "chain $chain [$launch getName] ($from) -> [$capture getName] ($to)"
+    incr lockups
+  }
+}
+close $lockup_report
+global_connect
+puts "cts: $lockups lock-up latches where chains change region tree"
+
+# ------------------------------------------------------------------
 # Region trees from their taps
 # ------------------------------------------------------------------
 
@@ -125,3 +211,9 @@ dict for {region net} $region_nets {
 close $report
 
 puts [exec cat $build/reports/htree_taps.txt]
+
+# ------------------------------------------------------------------
+# Channel repeaters
+# ------------------------------------------------------------------
+
+source flow/felting_cpe/repeaters.tcl

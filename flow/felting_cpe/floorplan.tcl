@@ -13,11 +13,20 @@ if {$lane_master eq "NULL" || $exchange_master eq "NULL"} {
   error "floorplan: the cpe_lane and cpe_exchange abstracts are not loaded"
 }
 
-set lane_width     [expr {[$lane_master getWidth] / double($dbu)}]
-set exchange_width [expr {[$exchange_master getWidth] / double($dbu)}]
-set height         [expr {[$lane_master getHeight] / double($dbu)}]
-if {[$exchange_master getHeight] != [$lane_master getHeight]} {
-  error "floorplan: cpe_lane and cpe_exchange differ in height"
+set lane_width      [expr {[$lane_master getWidth] / double($dbu)}]
+set exchange_width  [expr {[$exchange_master getWidth] / double($dbu)}]
+set height          [expr {[$lane_master getHeight] / double($dbu)}]
+set exchange_height [expr {[$exchange_master getHeight] / double($dbu)}]
+
+# The exchange is as wide as its SRAMs and their pin channel allow, and
+# only as tall as its cells need at the starting utilisation. It stands
+# centred in the row, so its offset must be a whole number of rows and
+# M4 pitches, and its pins and clock pin stay at the lanes' height.
+set exchange_offset [expr {($height - $exchange_height) / 2.0}]
+set offset_steps    [expr {$exchange_offset / $y_grid}]
+if {$exchange_offset < 0 || abs($offset_steps - round($offset_steps)) > 1e-6} {
+  error "floorplan: cpe_exchange is [format %.3f $exchange_height] um tall, which does not\
+    centre on the grid in a row of [format %.3f $height] um"
 }
 
 # Channels 2 and 3 hold the centre region beside the exchange as well
@@ -36,17 +45,16 @@ set east_least   17.280
 set east_width   [snap_down \
   [expr {$width - 4 * $lane_width - $exchange_width - $channel_sum - $west_width}] $x_grid]
 
-# The least partition height at which the row fits, each partition
-# keeping its own core area, goes into the floorplan report, so the
-# outline can follow the partitions when they change in size.
+# The least partition height at which the row fits, each lane keeping
+# its own core area and the exchange its width, goes into the floorplan
+# report, so the outline can follow the partitions when they change in
+# size.
 set lane_core     [expr {($lane_width - 2 * $x_margin) * ($height - 2 * $y_margin)}]
-set exchange_core [expr {($exchange_width - 2 * $x_margin) * ($height - 2 * $y_margin)}]
-set least_height  [expr {ceil(($lane_core + $exchange_core) / $height / $y_grid) * $y_grid}]
+set least_height  [expr {ceil($lane_core / $height / $y_grid) * $y_grid}]
 while {1} {
   set core_height [expr {$least_height - 2 * $y_margin}]
   set row_width [expr {4 * [snap_up [expr {$lane_core / $core_height + 2 * $x_margin}] $x_grid] \
-    + [snap_up [expr {$exchange_core / $core_height + 2 * $x_margin}] $x_grid] \
-    + $channel_sum + $west_width + $east_least}]
+    + $exchange_width + $channel_sum + $west_width + $east_least}]
   if {$row_width <= 2.0 * $least_height} {
     break
   }
@@ -90,11 +98,14 @@ foreach {name orientation} {
   if {$inst eq "NULL"} {
     error "floorplan: felting_cpe has no instance $name"
   }
-  place_macro -macro_name $name -location [list $x 0] -orientation $orientation
+  set y [expr {$name eq "u_exchange" ? $exchange_offset : 0}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $channel}]
 }
 
-set macro_halo {0.54 0}
+# One row of halo above and below keeps the followpin rails of the rows
+# beside the exchange off its outline.
+set macro_halo {0.54 0.27}
 
 # ------------------------------------------------------------------
 # Edge pins

@@ -11,17 +11,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 3.384 -pitch 7.2 -offset 1.8
 
 # ------------------------------------------------------------------
 # Mesh
 # ------------------------------------------------------------------
 
-# Each via stack from M8 down to a partition strap covers M6 under the
-# full width of the M8 strap, and M6 carries the buses across the
-# partitions. M8 is therefore narrow and sparse, and M9 carries the
-# current from the bumps.
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 10.0 -pitch 21.6 -offset 5.4
+# Sign-off loads each partition at the middle of its M5 supply pins,
+# which is the die's mid-height. In the first full pass the nearest M8
+# straps were 10.8 um away, and the whole partition current ran along
+# that length of 0.12 um M5 (5.36% drop at the exchange, R09). One VDD
+# and VSS pair of M8 straps now runs along the middle, and the pairs
+# repeat every 10.8 um, so that no partition row is more than 5.4 um
+# of M5 from a feed. Each via stack from M8 down to a partition strap
+# covers M6 under the full width of the M8 strap, and M6 carries the
+# buses across the partitions, so M8 stays narrow.
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 4.75
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8  -pitch 10.8 -offset 1.6
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -40,6 +45,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Each partition has its supply pins on M5 straps. Via stacks from the
 # M8 straps drop onto them, and the partition grid adds no straps.
 define_pdn_grid -name partitions -macro -cells {cpe_lane cpe_exchange} \
-  -voltage_domains CORE -halo {0.54 0 0.54 0}
+  -voltage_domains CORE -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} \
   -max_rows 2 -max_columns 2

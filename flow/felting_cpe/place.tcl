@@ -18,7 +18,7 @@ set partition_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend partition_edges [list [$box xMin] [$box xMax]]
+    lappend partition_edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
 set partition_edges [lsort -integer -index 0 $partition_edges]
@@ -32,17 +32,30 @@ if {[llength $partition_edges] != 5} {
 # across u_lane3.
 set fences {west channel_1 channel_2 channel_3 channel_4 east}
 
+# The rows above and below a partition that is shorter than the row
+# (the exchange) join the fence on its west, the centre region.
+set row_halo [expr {round(0.27 * $dbu)}]
+
 set fence_boxes  {}
 set fence_groups [dict create]
 set x_min [$core xMin]
-foreach fence $fences edges [concat $partition_edges [list [list [$core xMax] 0]]] {
-  lassign $edges partition_west partition_east
+foreach fence $fences edges [concat $partition_edges [list [list [$core xMax] 0 0 0]]] {
+  lassign $edges partition_west partition_east partition_south partition_north
   set x_max [expr {$fence eq "east" ? $partition_west : $partition_west - $fence_halo}]
-  lappend fence_boxes [list $fence $x_min $x_max]
+  set boxes [list [list $x_min $x_max [$core yMin] [$core yMax]]]
+  if {$fence ne "east" && $partition_south > [$core yMin]} {
+    set band_east [expr {$partition_east + $fence_halo}]
+    lappend boxes [list $x_max $band_east [$core yMin] [expr {$partition_south - $row_halo}]]
+    lappend boxes [list $x_max $band_east [expr {$partition_north + $row_halo}] [$core yMax]]
+  }
 
   set region [odb::dbRegion_create $block $fence]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
+  foreach box $boxes {
+    lappend fence_boxes [list $fence {*}$box]
+    lassign $box west east south north
+    odb::dbBox_create $region $west $south $east $north
+  }
   dict set fence_groups $fence [odb::dbGroup_create $region $fence]
 
   set x_min [expr {$partition_east + $fence_halo}]
@@ -91,12 +104,13 @@ foreach {name patterns} $fence_modules {
 # Gates and buffers
 # ------------------------------------------------------------------
 
-proc fence_at {x} {
+proc fence_at {x y} {
   set nearest ""
   set distance ""
   foreach box $::fence_boxes {
-    lassign $box name x_min x_max
-    set gap [expr {$x < $x_min ? $x_min - $x : ($x > $x_max ? $x - $x_max : 0)}]
+    lassign $box name x_min x_max y_min y_max
+    set gap [expr {($x < $x_min ? $x_min - $x : ($x > $x_max ? $x - $x_max : 0)) +
+                   ($y < $y_min ? $y_min - $y : ($y > $y_max ? $y - $y_max : 0))}]
     if {$distance eq "" || $gap < $distance} {
       set nearest  $name
       set distance $gap
@@ -116,14 +130,14 @@ proc pin_fence {iterm} {
   }
   if {[[$inst getMaster] isBlock]} {
     lassign [$iterm getAvgXY] found x y
-    return [fence_at $x]
+    return [fence_at $x $y]
   }
   return ""
 }
 
 proc port_fence {bterm} {
   set box [$bterm getBBox]
-  return [fence_at [expr {([$box xMin] + [$box xMax]) / 2}]]
+  return [fence_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc most_common {names} {
@@ -243,15 +257,15 @@ proc fence_loose_cells {} {
     if {$moved == 0} {
       foreach inst $remaining {
         lassign [$inst getLocation] x y
-        join_fence $inst [fence_at $x]
+        join_fence $inst [fence_at $x $y]
       }
       set remaining {}
     }
     set loose $remaining
   }
 
-  # Cells outside their fence are moved across to its nearest box at the
-  # same height. The legaliser searches only about 27 um around a cell,
+  # Cells outside their fence are moved to the nearest point of one of
+  # its boxes. The legaliser searches only about 27 um around a cell,
   # and stopped on repair buffers and on east cells that the global
   # placer left in a channel (DPL-0017).
   set moved 0
@@ -262,16 +276,19 @@ proc fence_loose_cells {} {
     }
     lassign [$inst getLocation] x y
     set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
     set target ""
     foreach box [lsearch -all -inline -index 0 $::fence_boxes $fence] {
-      lassign $box name x_min x_max
+      lassign $box name x_min x_max y_min y_max
       set x_inside [expr {min(max($x, $x_min), $x_max - $width)}]
-      if {$target eq "" || abs($x_inside - $x) < abs($target - $x)} {
-        set target $x_inside
+      set y_inside [expr {min(max($y, $y_min), $y_max - $height)}]
+      set shift [expr {abs($x_inside - $x) + abs($y_inside - $y)}]
+      if {$target eq "" || $shift < [lindex $target 2]} {
+        set target [list $x_inside $y_inside $shift]
       }
     }
-    if {$target != $x} {
-      $inst setLocation $target $y
+    if {[lindex $target 2] > 0} {
+      $inst setLocation [lindex $target 0] [lindex $target 1]
       incr moved
     }
   }
@@ -297,8 +314,8 @@ foreach fence [lsort -unique [lmap box $fence_boxes {lindex $box 0}]] {
   }
   set box_area 0.0
   foreach box [lsearch -all -inline -index 0 $fence_boxes $fence] {
-    lassign $box name x_min x_max
-    set box_area [expr {$box_area + double($x_max - $x_min) * [$core dy]}]
+    lassign $box name x_min x_max y_min y_max
+    set box_area [expr {$box_area + double($x_max - $x_min) * ($y_max - $y_min)}]
   }
   puts $fence_report [format "%-10s %8d %11.1f %11.1f %6.1f%%" $fence $cells \
     [expr {$area / $dbu / $dbu}] [expr {$box_area / $dbu / $dbu}] [expr {100.0 * $area / $box_area}]]
