@@ -187,3 +187,4 @@ signoff: finish-all
 # ------------------------------------------------------------------
 
 include mk/checks.mk
+include mk/handoff.mk

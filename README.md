@@ -101,6 +101,60 @@ Stages are redone when the content of their inputs changes. `THREADS` sets
 the thread count (default 8), which changes no result. `build/` can be a link
 to a cache folder.
 
+## Hand-off views
+
+The views for chip integration are written from the final database of
+each level into `build/handoff/`, one folder for each level. Every view is
+a stage of its level, so a second `make handoff` without changes writes
+nothing.
+
+```
+make handoff                        # every level to GDS, then every view
+make handoff HANDOFF_DEPS=          # views from the final databases as they stand
+make handoff-level LEVEL=cpe_lane   # the views of one level
+```
+
+By default the target first runs `finish-all` and then `make abstract
+ABSTRACT_SOURCE=6_final` for each partition, so from a clean checkout it
+rebuilds every level. The views of a level are listed below, with the
+script and the command that writes each of them.
+
+| View | File in `build/handoff/<level>/` | Script | Command |
+|---|---|---|---|
+| Netlist | `<level>.v` | `flow/handoff.tcl` | `write_verilog` |
+| Netlist with supplies | `<level>_pg.v` | `flow/handoff.tcl` | `write_verilog -include_pwr_gnd` |
+| Parasitics, SS and FF | `<level>_slow.spef`, `<level>_fast.spef` | `flow/handoff.tcl` | `extract_parasitics`, `write_spef` |
+| Abstract, partitions | `<level>.lef` | `flow/abstract.tcl` (copied) | `write_abstract_lef -bloat_occupied_layers` |
+| Abstract, top | `felting_cpe.lef` | `flow/handoff.tcl` | `write_abstract_lef -bloat_occupied_layers` |
+| Timing model, partitions | `<level>_slow.lib`, `_fast.lib`, `_typical.lib` | `flow/abstract.tcl` (copied) | `write_timing_model` |
+| Timing model, top | `felting_cpe_slow.lib`, `_fast.lib`, `_typical.lib` | `flow/handoff_timing.tcl` | `write_timing_model` |
+| Constraints | `<level>.func.sdc`, `<level>.shift.sdc` | `flow/handoff_sdc.tcl` | `write_sdc` |
+| Assembled GDS | `build/handoff/felting_cpe.gds` | `mk/handoff.mk` | `cp build/felting_cpe/6_final.gds` |
+
+The kit has one set of extraction rules (`rcx_patterns.rules`), so the SS
+and FF parasitics are the same extraction under two names. The top's SPEF
+holds the top's nets only, and each partition instance takes its own
+level's SPEF. Ports and SRAM outputs without a load have no wire, so they
+have no net in the SPEF.
+
+Each timing model is written in an OpenROAD session with its corner alone
+loaded, in functional mode, with the built clock tree, the level's own
+extraction and a source latency of 0. The models are written without port
+driving cells, because `write_timing_model` would fold them into the arcs.
+The partitions' SDC leaves drivers out for these views, and the top's
+model reads a run-time copy of its SDC without `set_driving_cell`.
+
+The SDC of each mode is read with the SS and FF corners and the built
+clock tree and is written back with `write_sdc`. Port delays then refer to
+a fixed register clock pin (`-reference_pin`), and the file does not need
+`/opt/signoff/sdc.tcl`, which the source SDC calls. The SDC keeps the
+drivers and loads of the source.
+
+The netlists leave out fill, tap and end-cap cells. The SRAM timing views
+have no supply pins, so STA warns on their supply connections in the
+`_pg` netlist, which is meant for physical checks. No view is taken from
+the sign-off outputs under `build/signoff/`, and none is committed.
+
 ## Status
 
 The RTL is frozen at commit 2074b41 (the last change gave each lane its own
