@@ -277,7 +277,7 @@ lanes.
        feedback nets, loaded with random bits in every ignored field and
        ignored opcode, unknown packet types between configuration beats and
        random gaps; 17 substeps, each of two or more passes. Then the state
-       sweep of section 6.1
+       and count sweeps of section 6.1
      - Vectors
      -
    * - ``workload``
@@ -358,7 +358,7 @@ R4 and R10 are judged by synthesis and layout, not by the bench.
 6.1 Directed sweeps
 -------------------
 
-Four runs end with a sweep that is written evaluation by evaluation
+Four runs end with sweeps that are written evaluation by evaluation
 (``Directed`` in the generator), so that every state number, slot, port and
 pipeline pairing is reached on purpose rather than by chance. A fault can
 only show at the ports as a wrong edge, so every swept net changes during
@@ -380,6 +380,15 @@ the following table.
        clock. Every latch and divider number is evaluated from every
        position, and over the 16 latch programs every derived clock is
        written from every lane and position
+   * - Count
+     - ``config``
+     - One program with all 32 dividers of every lane at ratio 129 on one
+       clock, which lane 0 takes from VALUES and forwards to the other
+       lanes through the exchange. Divider *n* of lane *k* is evaluated
+       from position (*n* + *k*) mod 4, so each divider number is counted
+       from every position in one of the lanes. The clock rises 129 times
+       in the 261 substeps after the initialising one, and all 128 derived
+       clocks rise at the last edge
    * - Slots
      - ``slot_reuse``
      - Two programs that use every slot of every lane. Each lane exports 32
@@ -418,6 +427,14 @@ Ratio       Bit that it checks
 
 In latch program *s* the derived clock of lane *k*, bundle *b* and position
 *p* is number 32((*k* + *s*) mod 4) + 4\ *b* + ((*p* + *s* div 4) mod 4).
+
+The state sweep gives each divider only two rising edges, on a clock that
+changes in every substep. The count sweep covers the two divider faults
+that this leaves open. Ratio 129 is the least that carries a count into
+bit 7, and a count that loses bit 7 wraps from 127 to 0 and never toggles.
+After its 1st, 43rd and 86th rising edge the clock stays high for one more
+substep. That is no edge to a divider that keeps its last seen value, and an
+edge to one that loses it, which then toggles three edges early.
 
 In the slot sweep every lane writes one temporary into each group after the
 last temporaries and before the roots. Without it, a slot that loses its
@@ -533,10 +550,12 @@ reports ``pass of 304 cycles is longer than the model's 300`` and fails.
 -----------
 
 The mutant check of ``signoff`` (``--only mutants``) draws its mutants from
-the whole block at the top (``felting_cpe``) and from the exchange alone in
-the exchange's configuration (``cpe_exchange``). Both run this bench. The
-figures are listed in the following table, where the bars are 26 of 30 and
-14 of 20.
+the whole block at the top (``felting_cpe``), and from the lane and the
+exchange alone in their own configurations (``cpe_lane``,
+``cpe_exchange``). All three run this bench. A lane or exchange mutant is
+placed in every copy of its partition, and a top mutant in one instance.
+The figures are listed in the following table, where the bars are 26 of 30
+and 14 of 20.
 
 =========================================== ============ ============
 Run                                         All draw     Control
@@ -544,18 +563,27 @@ Run                                         All draw     Control
 Top, cases without the sweeps               20 of 30     14 of 20
 Top, cases with the sweeps                  28 of 30     18 of 20
 Top, before the full old-value sweep        29 of 30     18 of 20
+Top, before the count sweep                 30 of 30     18 of 20
 Top, present bench                          30 of 30     18 of 20
+Lane, before the count sweep                26 of 30     19 of 20
+Lane, present bench                         28 of 30     20 of 20
 Exchange, before the pass-length check      28 of 30     17 of 20
 Exchange, present bench                     28 of 30     18 of 20
 =========================================== ============ ============
 
 The first two top runs used earlier lane RTL and differ from the later draws
 in part. The runs before the present bench are the sign-off runs of each
-configuration on the RTL of that time, and each present run has the same
-draw as the run before it. In the top draw, ``any_leaf_reset_q`` stuck at 0
-is set aside by rule and one clock-gate enable of lane 2 is proved
-equivalent, and both are redrawn. The survivors of the earlier runs were
-answered as follows.
+configuration on the RTL of that time. The present runs were made with
+``signoff run -j 3 --only mutants signoff/NAME.toml`` on the same RTL and
+have the same draws as the runs before them. In the top draw,
+``any_leaf_reset_q`` stuck at 0 is set aside by rule and one clock-gate
+enable of lane 2 is proved equivalent. In the lane draw one reset constant
+of ``e_valid`` is proved equivalent, and in the exchange draw a lost reset
+of ``cfg_entry_q`` is set aside. All of these are redrawn.
+
+The survivors of the earlier runs that the bench now catches are listed in
+the following table. The numbers are those of the mutant report of each
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -564,20 +592,37 @@ answered as follows.
    * - Mutant
      - Outcome
    * - Old value of slot 210 of lane 2, position 2, stuck at 0
-       (``cpe_value_file``, ``gen_old[2]``)
+       (``cpe_value_file``, ``gen_old[2]``), top draw
      - Killed by the full old-value sweep of ``export_burst`` (section
        6.1), which writes slot 210 of lane 2 from position 2 in its first
        program. The earlier sweep covered eight slots of groups 4 and 5
    * - Flow-through of lane 2's export buffer lost (``cpe_export_buffer``,
-       ``head_valid``)
+       ``head_valid``), exchange 96
      - Killed by the pass-length check of ``workload``. Every export and
        token of lane 2 waits one more cycle in the exchange, each barrier
        is one cycle late, and the pass takes 311 cycles against the
        estimate of 304
+   * - Count bit 7 written from position 3 stuck at 0 for divider 16
+       (``cpe_state_file``, ``count_pending_next``), lane 0
+     - Killed by the count sweep of ``config``. Lane 3 counts divider 16
+       from position 3, so its count wraps from 127 to 0, and derived clock
+       112 stays low at the 129th rising edge
+   * - Committed last seen value of divider 21 stuck at 0
+       (``cpe_state_file``, ``last_committed``), lane 14
+     - Killed by the count sweep of ``config``. The three substeps with a
+       held clock each count as a rising edge, so clocks 21, 53, 85 and 117
+       rise six substeps early
+   * - Pending last seen value of divider 20 not written from position 0
+       (``cpe_state_file``, ``last_pending_next``), lane 94
+     - Killed by the count sweep of ``config``. The committed value stays
+       0, and clock 20, which lane 0 counts from position 0, rises six
+       substeps early. The state sweep toggles its clocks in every substep,
+       where a lost last seen value makes no difference
 
 The remaining survivors change nothing that the ports show, or only the
 latency, which the interface bounds but does not fix. They stay as
-weaknesses of the bench and are listed in the following table.
+weaknesses of the bench and are listed in the following table. Each reason
+is argued from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -585,20 +630,38 @@ weaknesses of the bench and are listed in the following table.
 
    * - Mutant
      - Reason
+   * - Port register of the export queue loaded with the first push in
+       every cycle (``cpe_export_queue``, ``direct``), lane 2
+     - ``exp_kind``, ``exp_number`` and ``exp_value`` change only in
+       cycles with ``exp_valid`` low. The exchange registers them, stores
+       an arrival only with its valid bit, and uses the head of each buffer
+       only while ``head_valid`` is set, which an empty buffer sets only
+       for a valid arrival. The bank address and lookup value come from a
+       granted lane, and a grant needs a valid head
+   * - Old value of group 1 read as 1 (``cpe_value_file``,
+       ``eval_old_value``), lane 12
+     - The old value feeds only the change flag, which is used only with
+       the export or feedback flag. A valid program writes flagged results
+       in the upper half of the value file (Felting-CPE interface, section
+       5.1), which is groups 3 to 5 at a depth of 384, so only a program
+       that breaks the rule can show it. The model rejects such a program
    * - Reset of the entries of lane 2's export buffer lost
-       (``cpe_export_buffer``, ``entry_q``)
+       (``cpe_export_buffer``, ``entry_q``), exchange 0
      - Reset clears the count and both pointers. An entry is read only at
        the read pointer while the count is not zero, and every such entry
        was written after the reset, so the old contents are never read.
        ``reset``, with five resets during an export burst, passes with it
-   * - Bit 59 of the table write data stuck at 1 (``cpe_sram_256x64``)
+   * - Bit 59 of the table write data stuck at 1 (``cpe_sram_256x64``),
+       exchange 5
      - Bits 63:44 of a table entry are stored and never read (Felting-CPE
        interface, section 5.5), and no port shows them
-   * - ``!release_q`` dropped from ``pipe_empty`` (``cpe_exchange``)
+   * - ``!release_q`` dropped from ``pipe_empty`` (``cpe_exchange``),
+       exchange 101
      - A release needs a lane that holds a mark, and that lane sends its
        end token only after the release. Pass start and idle both wait for
        every end token, so the term never decides
-   * - ``imp_valid == 0`` dropped from ``pipe_empty`` (``cpe_exchange``)
+   * - ``imp_valid == 0`` dropped from ``pipe_empty`` (``cpe_exchange``),
+       exchange 104
      - Pass start or idle comes one cycle early while the last import is in
        the exchange's output register. Counted from the edge that loads
        that register, the import is written into the value file at the
@@ -607,15 +670,19 @@ weaknesses of the bench and are listed in the following table.
        packet let through by idle at the fifth. ``barrier_race``, whose
        last bundle exports a feedback net to the next lane's bundle 0 in
        every pass, passes with it
-   * - ``settle_q == 0`` stuck at 1 (``cpe_sequencer``)
+   * - ``settle_q == 0`` stuck at 1 (``cpe_sequencer``), top 95
      - Without the count, the PASS beat still reaches a lane five edges
        after the value-file write of a VALUES beat decoded just before the
        SUBSTEP, because it travels through the exchange. Only the substep
-       latency changes, and with the count it already depends on how close
-       the last packet came, so no check of a fixed latency can tell
-   * - Ingress entry 2 written in every cycle (``cpe_ingress``)
+       latency changes, by two cycles after such a beat. With the count it
+       already depends on how close the last packet came, so no check of a
+       fixed latency can tell
+   * - Ingress entry 2 written in every cycle (``cpe_ingress``), top 107
      - ``stim_ready`` keeps at most three beats in the buffer, so the entry
-       at the write pointer never holds a beat that is still to be decoded
+       at the write pointer never holds a beat that is still to be decoded.
+       With the buffer empty that entry is the head, and its kind and
+       payload reach the decode register, but every station and partition
+       uses them only with a valid beat
    * - ``exp_credit`` reset value, bit 1 (``cpe_exchange``), in the draw of
        the first two top runs only
      - Lane 1 starts with nine credits. The bank arbiters serve every lane

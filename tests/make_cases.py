@@ -906,6 +906,64 @@ def state_sweep(case, rng):
                 net.value = step % 2
             program.step(case)
         previous = program
+    return previous
+
+
+# Ratio 129 is the least that takes a count through bit 7. The clock
+# stays high for one more substep after the listed rising edges, which
+# is a rising edge only to a divider that lost its last seen value.
+COUNT_RATIO = 129
+COUNT_HOLDS = (1, 43, 86)
+
+
+def count_setting():
+    """All 32 dividers of every lane at ratio 129 on one clock. Divider n
+    of lane k sits in position (n + k) mod 4, so over the four lanes every
+    divider number is counted from every position."""
+    program = Directed()
+    clock = program.input(0, 0, 0, role="clock")
+
+    # lane 0 forwards the clock to the other lanes
+    forward = program.claim(0, FLAGGED_BASE)
+    program.bundle(0, [cpe.Evaluation(opcode=OP_BUF, source_a=clock.slot,
+                                      destination=forward, export=1,
+                                      export_number=0)])
+    program.xtable[0] = {lane: program.claim(lane, IMPORT_BASE)
+                         for lane in range(1, cpe.LANES)}
+
+    # dividers behind the barrier
+    for lane in range(cpe.LANES):
+        source = clock.slot if lane == 0 else IMPORT_BASE
+        for bundle in range(cpe.DIVIDERS // 4):
+            evaluations = [None] * 4
+            for offset in range(4):
+                number = 4 * bundle + offset
+                program.ratios[(lane, number)] = COUNT_RATIO
+                evaluations[(number + lane) % 4] = cpe.Evaluation(
+                    opcode=OP_DIV, source_a=source, source_c=number,
+                    destination=program.claim(lane, FLAGGED_BASE + 1 + number),
+                    derived=1, clock=cpe.DIVIDERS * lane + number)
+            program.bundle(lane, evaluations, mark=int(bundle == 0))
+    return program
+
+
+def count_sweep(case, previous=None):
+    """Every divider counts to 128 and toggles at the 129th rising edge
+    of its clock, where all 128 derived clocks rise at once."""
+    program = count_setting()
+    clock = program.role("clock")[0]
+    program.load(case, previous)
+    edges = 0
+    while edges < COUNT_RATIO:
+        clock.value = 1
+        edges += 1
+        result = program.step(case)
+        if edges in COUNT_HOLDS:
+            program.step(case)
+        clock.value = 0
+        program.step(case)
+    require(result.edge_data == (1 << cpe.DERIVED_CLOCKS) - 1,
+            "count sweep toggled %x" % result.edge_data)
 
 
 def slot_setting(rng, turn):
@@ -1259,7 +1317,8 @@ def case_config():
     require(reruns >= 4, "config has %d substeps with reruns" % reruns)
     require(any(result.edge_data for result in results), "config is silent")
 
-    state_sweep(case, rng)
+    previous = state_sweep(case, rng)
+    count_sweep(case, previous)
     return case
 
 
