@@ -7,7 +7,7 @@ set level $::env(LEVEL)
 set build build/$level
 set start [clock seconds]
 
-foreach script {flow/load_libraries.tcl flow/read_constraints.tcl flow/vt_swap.tcl} {
+foreach script {flow/load_libraries.tcl flow/read_constraints.tcl flow/vt_swap.tcl flow/eco_extract.tcl} {
   if {![file exists $script]} {
     error "eco: $script does not exist, so $level gets no ECO"
   }
@@ -31,13 +31,15 @@ set_routing_layers -signal M2-$top_layer -clock $clock_layers
 # ------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so both corners read the
-# same SPEF.
-proc extract_routed {build} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $build/eco.spef
+# same SPEF. Extraction runs in a session of its own, because it drops
+# the router's patches from the database that it reads.
+proc extract_routed {database spef} {
+  set ::env(ECO_DATABASE) $database
+  set ::env(ECO_SPEF)     $spef
+  exec openroad -exit -no_init -threads [thread_count] flow/eco_extract.tcl \
+    > [file rootname $spef].log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -51,7 +53,7 @@ proc timing_figures {} {
 }
 
 set_propagated_clock [all_clocks]
-extract_routed $build
+extract_routed $build/6_route.odb $build/eco_route.spef
 lassign [timing_figures] before_setup before_hold before_hold_slow before_slew before_cap
 
 # Margins against sign-off, whose extraction and derates differ a
@@ -151,6 +153,8 @@ if {$needed} {
     "detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1"
   global_connect
 
+  write_db $build/6_eco.odb
+
   if {[file exists $build/reports/eco_drc.rpt]} {
     set channel [open $build/reports/eco_drc.rpt]
     foreach line [split [read $channel] \n] {
@@ -161,13 +165,14 @@ if {$needed} {
     close $channel
   }
 
-  extract_routed $build
+  extract_routed $build/6_eco.odb $build/eco_final.spef
+} else {
+  write_db $build/6_eco.odb
 }
 
 lassign [timing_figures] after_setup after_hold after_hold_slow after_slew after_cap
 
 check_placement -verbose -report_file_name $build/reports/eco_check_placement.rpt
-write_db $build/6_eco.odb
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 \
   > $build/reports/eco_setup.rpt
