@@ -10,9 +10,14 @@ emulation substep. Configuration and stimulus arrive as 256-bit packets on the
 west stimulus link. Each substep ends with one 256-bit edge vector on the east
 edge link. Every port is synchronous to ``clk``, and ``rst_n`` is the only reset.
 
-This document gives every figure that a testbench needs. Section 2 covers the
-top-level ports, sections 3 to 7 the packets and their outcome, and section 9
-the partition ports that the top connects.
+The block holds four lanes and one exchange. Each lane runs a program of up
+to 256 bundles of four evaluations from its own netlist SRAMs and keeps its
+nets in a value file of VALUE_DEPTH one-bit slots. In this build VALUE_DEPTH
+is 384, so each lane has slots 0 to 383 in six groups of 64, and the upper
+half of the value file begins at slot 192. A net that another lane reads is
+forwarded by the exchange, which looks it up in the cross-lane net table. The
+top logic joins the two links to the lanes and forms the edge vector. The
+ports of the partitions, which the top connects, are given in section 9.
 
 2 Top-level ports
 =================
@@ -177,9 +182,10 @@ listed are ignored.
      -
 
 A VALUES packet writes slot ``64*group + i`` with ``values[i]`` for every bit
-``i`` whose ``mask[i]`` is 1. A group that lies above the value-file depth, and
-a bundle count above 256, are not used by any valid program; their outcome is
-not specified.
+``i`` whose ``mask[i]`` is 1. A VALUES packet for a group above the value file
+(group 6 to 15 in this build) writes nothing. A bundle count above 256 is not
+used by a valid program. The lane then issues that many bundles, and bundle
+*b* is read from address *b* mod 256.
 
 4.3 Ordering
 ------------
@@ -191,6 +197,76 @@ pass has reached the exchange and every import of that pass has been written.
 The edge vector may leave before the block is idle. A packet therefore never
 changes the state that a running substep uses, and no later packet is applied
 to an earlier substep.
+
+4.4 Stored state
+----------------
+
+The block has no address-mapped registers. The state that packets write, and
+what PROGRAM and reset do to it, is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 17 17
+
+   * - State
+     - Size
+     - Written by
+     - PROGRAM
+     - Reset
+   * - Netlist SRAMs
+     - 2 x 256 x 128 bits a lane
+     - NETLIST
+     - kept
+     - kept
+   * - Cross-lane net table
+     - 2 x 256 x 64 bits
+     - XTABLE
+     - kept
+     - kept
+   * - Divider ratios
+     - 32 x 8 bits a lane
+     - DIVIDER
+     - kept
+     - cleared to 0
+   * - Bundle counts
+     - 9 bits a lane
+     - PROGRAM
+     - set
+     - cleared to 0
+   * - Value file
+     - 384 slots a lane
+     - VALUES, evaluations, imports
+     - cleared
+     - cleared
+   * - Latch state, committed and pending
+     - 64 latches a lane
+     - LATCH, final pass
+     - cleared
+     - cleared
+   * - Divider count, output and last seen value, committed and pending
+     - 32 dividers a lane
+     - DIV, final pass
+     - cleared
+     - cleared
+   * - Egress current and previous values
+     - 2 x 128 bits
+     - derived-clock writes, end of substep
+     - cleared
+     - cleared
+   * - Initialising substep pending
+     - 1 bit
+     - initialising substep clears it
+     - set
+     - set
+   * - Edge vector waiting on the link
+     - 257 bits
+     - end of substep
+     - kept
+     - lost
+
+The SRAMs are not initialised at power-up. Every netlist word up to each
+lane's bundle count, and every table entry that an export number of the
+program selects, must be written before the first SUBSTEP that uses it.
 
 5 Program format
 ================
@@ -329,6 +405,52 @@ The table has two banks of 256 entries. Export number *x* selects bank
 destination slot in lane *k* and bit ``11k+10`` its valid bit, for *k* from 0
 to 3. Bits 63:44 are stored and not used.
 
+5.6 Program rules
+-----------------
+
+A valid program keeps the rules in the following table. The outcome when a
+rule is broken is given in the second column, and a compiler must not rely
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Outcome when broken
+   * - Every destination and source slot lies below VALUE_DEPTH (384).
+     - Not specified.
+   * - A destination with the export, feedback or derived-clock flag lies in
+       the upper half (slot 192 or above).
+     - The old value reads as 0, so an export is sent, or the feedback flag
+       set, whenever the result is 1.
+   * - The mark bit is set only in evaluation 0 of a bundle.
+     - The mark bit of evaluations 1 to 3 is ignored.
+   * - No two evaluations of one bundle write the same slot.
+     - The slot takes 1 if either writes 1.
+   * - No evaluation reads a slot that its own bundle writes.
+     - The evaluation reads the value from before the bundle.
+   * - Each latch number is used by at most one LATCH, and each divider
+       number by at most one DIV, in a lane's program.
+     - Every such evaluation reads the committed state. The pending state
+       takes the last one, and within a bundle the higher evaluation number.
+   * - Each derived-clock number is written by at most one evaluation in the
+       block.
+     - The egress keeps the last value written, and in one cycle a 1 wins.
+   * - Each export number is used by at most one evaluation in the block.
+     - Each export is looked up and imported on its own, and the order
+       between lanes is free.
+   * - A pinned slot (a VALUES input, a flagged or LATCH destination, or an
+       import destination) has exactly one writer in the program.
+     - The last write wins, and writes in one cycle follow section 7.
+   * - Any other slot is written earlier in the same pass before it is read.
+     - The read returns the last value written, by an earlier pass, an
+       earlier substep or VALUES, or 0 after PROGRAM.
+   * - A lane reads an imported slot only at a later level than the
+       evaluation that exports it.
+     - The read returns the old or the new value, and which one is not
+       specified.
+
 6 Substep
 =========
 
@@ -394,23 +516,48 @@ following table.
 
    * - Resource
      - Outcome
-   * - Value-file slot
+   * - Value-file slot, two writes in one cycle
      - A valid program never lets two write ports write one slot in a cycle.
        If it does, the evaluation write (W) wins over an import, and an import
-       over VALUES. Between the four evaluation writes, and between the two
-       imports, the order is not specified.
+       over VALUES. Between writes of equal rank (the four evaluation writes,
+       or the two imports) the slot takes 1 if any of them writes 1.
+   * - Value-file slot, a read and a write in one cycle
+     - An evaluation reads the value file as it stood before the edge, with
+       the results of the bundle before it passed on directly. It therefore
+       sees every write of the earlier bundles of its lane, and an import or
+       VALUES write only if that was written at an earlier edge.
    * - Export queue
      - Sixteen entries. A bundle issues only while the free entries, less one
        for every export flag of the bundles in D, E and W, cover its own
        export flags. The queue never overflows and no export is lost.
-   * - Exchange banks
+   * - Exchange banks, two lanes exporting to one bank
      - Each bank looks up one export a cycle. A round-robin arbiter chooses
-       among the lanes whose oldest export wants that bank. The order between
-       lanes is free; each lane's exports keep their order.
+       among the lanes whose oldest export wants that bank, starting after
+       the lane that it chose last. The other lanes' exports wait in their
+       input buffers. The order between lanes is free, and each lane's
+       exports keep their order. Exports to the two banks are looked up in
+       the same cycle.
+   * - Import ports of one lane
+     - Bank 0 imports on port 0 and bank 1 on port 1, and both are written
+       in the same cycle.
+   * - Table write and lookup
+     - XTABLE packets are applied only while the block is idle, so a table
+       write never meets a lookup.
    * - Mark and end tokens
      - Travel in a lane's export queue, in order behind its exports.
    * - Release
-     - Reaches each lane behind its last import of the earlier levels.
+     - Reaches each lane at least one edge behind its last import of the
+       earlier levels.
+   * - Derived-clock value in the egress
+     - Each derived-clock write of a lane replaces the current value. Two
+       writes of one clock in one cycle give 1 if either is 1.
+   * - Latch and divider state
+     - An evaluation reads the committed state and writes the pending state.
+       The committed state changes only after the final pass.
+   * - Divider ratio
+     - A DIVIDER packet replaces the ratio and keeps count and output. A count
+       above the new *R* - 1 counts on through 255 and wraps to 0 before it
+       reaches the new terminal count.
    * - PROGRAM
      - Clears every value-file slot, latch and divider state, the egress
        current and previous values and the pass state, and makes the next
@@ -418,11 +565,16 @@ following table.
        a waiting edge vector, which stays on the edge link until taken.
    * - Packets behind SUBSTEP
      - Held in the ingress buffer until the block is idle (section 4.3).
+   * - Edge vector behind a waiting one
+     - The next vector is loaded in the cycle in which the waiting one is
+       taken, or later. No vector is lost or sent twice.
    * - Unequal mark counts
      - A lane with fewer marks counts as present at later marks once its end
        token has arrived. The substep ends normally.
    * - Unknown packet type
      - Taken and ignored.
+   * - Reset during a transfer or substep
+     - See section 8.1.
 
 8 Reset and latency
 ===================
@@ -442,6 +594,27 @@ which ``rst_n`` is low. A beat presented in
 the first cycle of ``stim_ready`` is taken. A vector waiting at reset is lost.
 A SUBSTEP after reset is an initialising one with empty programs, and sends an
 all-zero vector.
+
+A reset that meets work in progress has the outcomes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - At the first edge with ``rst_n`` low
+     - Outcome
+   * - A beat is presented with ``stim_valid`` and ``stim_ready`` high
+     - The beat is not taken.
+   * - Packets wait in the ingress buffer
+     - They are lost.
+   * - A substep is running
+     - It stops, and no edge vector is sent for its SUBSTEP. The partitions
+       and the egress keep running at the first four edges, the one that
+       sees ``rst_n`` low included, until the reset tree reaches them.
+       Meanwhile only ``edge_data`` and ``edge_nonconv`` can change, with
+       ``edge_valid`` at 0, and both are 0 once the egress is reset.
+   * - An edge vector waits with ``edge_ready`` high
+     - It is not transferred, and it is lost.
 
 8.2 Latency
 -----------
@@ -655,4 +828,38 @@ the same cycle.
 The exchange has an input buffer of eight entries for each lane. A lane holds
 eight credits after reset, spends one for every beat with ``exp_valid`` at 1,
 and regains one for every cycle with ``exp_credit`` at 1. A lane sends only
-while it holds a credit, so the input buffer never overflows.
+while it holds a credit, so the input buffer never overflows. The exchange
+returns a credit one edge after the entry leaves its buffer, for tokens as
+for exports.
+
+9.5 Partition port outcomes
+---------------------------
+
+The top drives the partition ports only as sections 2 to 8 describe. The
+outcome of the remaining cases at a partition's own ports is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - ``dist_kind`` 6 or 7 with ``dist_valid`` at 1
+     - Ignored by the lane.
+   * - A VALUES, NETLIST, DIVIDER, PROGRAM or COMMIT beat while a pass runs,
+       or PASS while a pass runs
+     - Not specified. The top sends none.
+   * - ``bar_release`` before the lane has reached its marked bundle
+     - Counted. The marked bundle issues as soon as it reaches D, and the
+       count is cleared by the next PASS.
+   * - ``imp_valid`` on both ports for one slot
+     - The slot takes 1 if either writes 1.
+   * - ``exp_kind`` 3 at the exchange
+     - Taken from the input buffer without a lookup, and its credit
+       returned.
+   * - ``cfg_valid`` while an export waits for the same bank
+     - The table write holds the bank for its cycle, and the export is looked
+       up in the next one.
+   * - ``seq_start`` while a substep runs, or ``pass_done`` twice in a pass
+     - Not specified. The top sends neither.

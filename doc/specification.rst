@@ -465,45 +465,177 @@ the following::
 7 Clock distribution
 ====================
 
-There is one clock, ``clk``, entering on the west edge. A scripted H-tree on
-M6 and M7 runs from the ``clk`` pin to the eight taps listed in the following
-table.
+7.1 Taps
+--------
 
-===== ==================================== =====================================
-Tap   Sink                                 Position
-===== ==================================== =====================================
-1     u_lane0 clock pin                    east edge of u_lane0, mid-height
-2     u_lane1 clock pin                    east edge of u_lane1, mid-height
-3     u_exchange clock pin                 west edge of u_exchange, mid-height
-4     u_lane2 clock pin                    west edge of u_lane2, mid-height
-5     u_lane3 clock pin                    west edge of u_lane3, mid-height
-6     west region tree root                west region
-7     centre region tree root              centre region
-8     east region tree root                east region
-===== ==================================== =====================================
+There is one clock, ``clk``, which enters on the west edge on M6 at
+mid-height. A scripted H-tree on M6 and M7 carries it from the pin to eight
+taps: the clock pins of the five partitions and the roots of three top
+region trees. Every partition tree and every region tree is then built from
+its tap to the same insertion target of 260 ps at the slow corner, so that
+flops in neighbouring trees are clocked together. The taps are listed in the
+following table, with the x position of each pin as placed in R08 and
+routed in R09. All eight stand within 0.2 um of y = 91.7 um.
 
-The tree uses one buffer cell throughout, the same number of stages on each
-path from the pin to a tap, and wire lengths matched within 5%. Its buffers
-stand in the channels and regions. The wires are 0.16 um wide with double
-spacing. The double minimum width of 0.064 um is not used because the kit's
-rules M6.W.3 and M7.W.3 reject any even multiple of the minimum width, and
-0.16 um is an entry of the technology LEF's width table. The tree's RC is
-derived from that width. Each partition and region builds its own tree from
-its tap to the same insertion target.
+===== ================================ ============== =========
+Tap   Sink                             x (um)         Channel
+===== ================================ ============== =========
+1     u_lane0 clock pin (east edge)    75.9           1
+2     west tree root, BUFx12           84.5           1
+3     u_lane1 clock pin (east edge)    153.3          2
+4     u_exchange clock pin (west edge) 165.1          2
+5     centre tree root, BUFx12         192.1          3
+6     u_lane2 clock pin (west edge)    203.1          3
+7     east tree root, BUFx12           271.1          4
+8     u_lane3 clock pin (west edge)    280.5          4
+===== ================================ ============== =========
 
-The delay budget at the slow corner is given in the following table. The
-split of 290 ps above the taps and 260 ps below them leaves 45 ps of the
-insertion limit.
+Channels 1, 3 and 4 have only one partition clock pin on their edges, so each
+of them holds a region root, placed across the channel from that pin. Every
+channel then holds exactly two taps, and one leaf buffer of the H-tree drives
+each pair. Each flop and clock gate of the top joins the region tree whose
+root is nearest along the row. The west tree thus clocks the west region and
+channel 1, the centre tree channels 2 and 3, and the east tree channel 4 and
+the east region.
 
-========================== ============ ============= =======
-Figure                     Limit (ps)   Plan (ps)     Margin
-========================== ============ ============= =======
-Pin to tap                              290 or less
-Tap to flop                             260 or less
-Insertion delay            595          550 or less   45
-Tap arrival spread         20           12 or less    8
-Skew at flops, flat        100          80 or less    20
-========================== ============ ============= =======
+7.2 H-tree
+----------
+
+The die centre lies over the exchange, where no buffer can stand, and the
+taps stand on one line. The levels of the tree are therefore offset
+vertically inside the channels, so that every path from the pin to a tap has
+the same length. The geometry follows from three spacings of the channel
+centres: *d* = 78.192 um from channel 1 to 2 and from channel 3 to 4,
+*g* = 38.016 um from channel 2 to 3, and the vertical offset
+*v* = (78.192 + 78.192) / 4 = 39.096 um. The buffers are listed in the
+following table, with their positions as designed. Each is moved to the
+nearest row and free site, so the placed offsets in R09 are 38.9 and
+39.2 um for *v* and 58.05 um for *v* + *g*/2.
+
+=================== ================== =================== =====================
+Buffer              Cell               x                   y from the tap line
+=================== ================== =================== =====================
+``htree_root``      BUFx24_ASAP7_75t_L centre of the west  0
+                                       region (4.5 um)
+``htree_centre``    BUFx24_ASAP7_75t_L channel 2           -*v*
+``htree_west``      BUFx24_ASAP7_75t_L channel 2           -*v* - *g*/2
+``htree_east``      BUFx24_ASAP7_75t_L channel 3           -*v*
+``htree_channel_1`` BUFx24_ASAP7_75t_L channel 1           -*v*
+``htree_channel_2`` BUFx24_ASAP7_75t_L channel 2           +*v*
+``htree_channel_3`` BUFx24_ASAP7_75t_L channel 3           +*v*
+``htree_channel_4`` BUFx24_ASAP7_75t_L channel 4           -*v*
+=================== ================== =================== =====================
+
+The segment lengths that follow from this geometry are given in the following
+table. Below ``htree_centre`` every path is *g* + *d* = 116.208 um long.
+
+=============================================== ==================
+Segment                                         Length (um)
+=============================================== ==================
+``clk`` pin to root                             4.5
+Root to centre (trunk)                          154.656 + *v* = 193.752
+Centre to west                                  *g*/2 = 19.008
+Centre to east                                  *g* = 38.016
+West to the leaves of channels 1 and 2          *d* + *g*/2 = 97.200
+East to the leaves of channels 3 and 4          *d* = 78.192
+Leaf to tap                                     *v* plus 3.5 to 5.8
+=============================================== ==================
+
+A path from the pin to a tap is thus about 358 um long. The flow fails the
+tree when two paths differ by more than 5%. In R08 the placed paths ran from
+354.7 to 361.3 um, 1.9% apart.
+
+Every path passes four BUFx24_ASAP7_75t_L stages, so that corners and
+derates move all paths alike and only the wires differ. The x24 drive keeps
+the slew of the 194 um trunk and of the branches low. The region roots and
+the region trees use BUFx12_ASAP7_75t_L, the cell of the partition trees, and
+each region tree is padded at its root to the 260 ps target (8 padding
+buffers in R08).
+
+The tree's nets carry a rule of 0.16 um width on M6 and M7 with 0.064 um
+spacing, twice the 0.032 um minimum. At 0.38 ohm a square, a wire of
+0.16 um has 2.4 ohm/um against 11.9 ohm/um at the minimum width, so the trunk
+has about 0.46 kohm in place of 2.3 kohm. The double minimum width of
+0.064 um is not used, because the kit's rules M6.W.3 and M7.W.3 reject any
+even multiple of the minimum width, and 0.16 um is an entry of the technology
+LEF's width table. The double spacing keeps the coupling to the buses that
+run beside the tree on M6 and M7 low. No crosstalk analysis has been run to
+measure it.
+
+7.3 Delay budget and measured arrivals
+--------------------------------------
+
+The delay budget at the slow corner is given in the following table with the
+figures measured so far. The split of 290 ps above the taps and 260 ps below
+them leaves 45 ps of the insertion limit. R08 measured the top alone after
+its clock tree, with placement parasitics. The flat figures come from flat
+timing of the assembled block on the sign-off netlists and parasitics of R09
+(``make check-flat_timing``).
+
+================================ ======= ============ ============== ==============
+Figure at SS                     Limit   Plan         R08            Flat, R09
+                                 (ps)    (ps)         (ps)           (ps)
+================================ ======= ============ ============== ==============
+Pin to tap                               290 or less  242.5 to 255.0 177.6 to 183.1
+Tap to flop                              260 or less  260 target     249 to 251
+Insertion delay                  595     550 or less  535.1 (top)    485.4
+Tap arrival spread               20      12 or less   12.5           5.5
+Skew at flops                    100     80 or less   73.8 (top)     76.6
+================================ ======= ============ ============== ==============
+
+At FF the flat figures are a tap spread of 4.4 ps, insertion of 324.4 ps and
+skew of 61.3 ps (R09). R08 reported the taps about 70 ps later than flat
+timing does. The cause of the difference has not been established. The tap
+to flop figure of the flat column is the mean flop arrival of each partition
+less its tap arrival, from the run below. The region trees give 201 to
+254 ps by region.
+
+The arrival at each tap is given in the following table, from the flat
+timing run of 21 December 2026 (working tree of commit 81c97cf). It is
+measured at the first cells past the tap, midway between the early and the
+late arrival.
+
+===================== ============== ============== ============== ==============
+Tap                   SS early (ps)  SS late (ps)   SS midway (ps) FF midway (ps)
+===================== ============== ============== ============== ==============
+``u_lane0/clk``       169.3          195.4          182.3          124.6
+``clock_tap_west``    169.1          195.2          182.2          124.5
+``u_lane1/clk``       170.1          196.1          183.1          125.1
+``u_exchange/clk``    170.0          196.0          183.0          125.1
+``clock_tap_centre``  164.8          190.4          177.6          120.8
+``u_lane2/clk``       164.9          190.4          177.6          120.8
+``clock_tap_east``    165.6          191.2          178.4          121.3
+``u_lane3/clk``       165.7          191.4          178.5          121.4
+===================== ============== ============== ============== ==============
+
+The mean midway arrival at the flops of each partition and top region is
+given in the following table, from the same run.
+
+============== ======== ========== ==========
+Flops of       Flops    SS (ps)    FF (ps)
+============== ======== ========== ==========
+u_lane0        2,450    432.5      278.2
+u_lane1        2,450    433.7      278.8
+u_exchange     709      433.6      278.2
+u_lane2        2,450    427.4      274.0
+u_lane3        2,450    427.6      274.1
+west region    735      422.2      271.9
+channel 1      204      383.2      246.9
+channel 2      351      427.3      276.6
+channel 3      204      415.7      265.7
+channel 4      204      432.2      287.1
+east region    526      419.0      269.5
+all flops      12,734   428.5      275.4
+============== ======== ========== ==========
+
+The partition means lie within 6.4 ps of each other at SS and 4.8 ps at FF,
+well inside the 40 ps that the partition port budgets assume (section 9.4).
+The stations of channel 1 are clocked 49.3 ps before u_lane0 at SS (31.3 ps
+at FF). The west tree's root stands in channel 1, and its padding sets the
+mean over channel 1 and the west region, whose flops lie 80 um further
+west. That is the reasoned cause, and it has not been shown. The path from
+station 0 into u_lane0 (``dist_data[114]``) is among the tightest in hold,
+with 24.5 ps at FF.
 
 Lanes and the exchange load the clock differently, and neighbour hold fails
 first on the paths between them. Partition ports are registered on both
@@ -597,6 +729,102 @@ output delay.
 SLVT cells are at most 25% of the cells at each level and in the whole
 block. LVT is the first choice, and SLVT is used only where the value-file
 loop needs it. Hold buffers must stay under 8% of the cell area.
+
+9.4 Partition port budgets
+--------------------------
+
+Every partition port is registered next to its pin, so a path between
+partitions runs from a port flop through one top-level wire, or through a
+station in a channel, to a port flop on the other side. The lane and the
+exchange take the same budgets, which are given in the following table. The
+same figures stand in the partition constraints and in the port entries of
+``signoff/cpe_lane.toml`` and ``signoff/cpe_exchange.toml``.
+
+=============================== ==================================================
+Figure                          Value
+=============================== ==================================================
+Input delay, func               841 ps maximum, -20 ps minimum
+Output delay, func              841 ps maximum, -20 ps minimum
+Input delay, shift              9,665 ps maximum, -20 ps minimum
+Output delay, shift             9,665 ps maximum, -20 ps minimum
+Reference of the delays         mean register arrival of the partition's own
+                                clock tree
+Input driver                    BUFx2_ASAP7_75t_R
+Output load                     4 fF
+Share kept inside the partition 300 ps of every port path
+Hold margin                     20 ps on each side, 40 ps in all
+Clock at the ``clk`` pin        ideal in the partition's own timing, and an
+                                H-tree tap at the top, at most 290 ps after the
+                                block's ``clk`` pin at SS
+=============================== ==================================================
+
+A register-to-register path has 1,176 - 35 = 1,141 ps. Each partition keeps
+300 ps of a port path between its mean register arrival and its pin, so
+1,141 - 300 = 841 ps lie outside it in either direction. Between the two
+partitions' shares are 541 ps. The top wire takes an estimated 88 ps of it
+on the longest route, from u_lane0 across u_lane1 to u_exchange (about
+140 um of M6 and M7), the tap spread 20 ps and the difference between two
+trees' mean insertions 20 ps, which leaves 413 ps of margin. The four lane
+copies share one set of budgets, so this longest route sets them. The wire
+estimate is derived in the Felting-CPE constraints document, section 4.1. In
+shift mode the partition keeps the same 300 ps of the 10,000 ps period,
+which gives 10,000 - 35 - 300 = 9,665 ps.
+
+For hold, every partition tree must bring its mean register arrival within
+10 ps of the common 260 ps target, and the taps arrive within 20 ps of each
+other, so the mean arrivals of two partitions differ by at most 40 ps. That
+margin is split into a minimum delay of -20 ps on each side, so a port path
+holds even with a wire of zero delay. Each side also keeps the 8 ps hold
+uncertainty.
+
+The clock is ideal at the partition's ``clk`` pin in its own timing, and the
+budgets count from its mean register arrival, so the arrival at the pin does
+not enter them. At the top the pin is an H-tree tap, which must arrive within
+290 ps of the block's ``clk`` pin at SS and within the 20 ps tap spread of
+the other taps (section 7.3).
+
+The budgets are checked by flat timing of the assembled block. The worst
+paths into and out of each partition in the flat timing run of
+21 December 2026 (working tree of commit 81c97cf), on the sign-off netlists
+and parasitics of R09, are given in the following table. Neighbours are the
+top logic and the other partitions, and ports are the top's scan ports,
+which meet the partitions' scan pins.
+
+================ ======================= ======= ======= ======= =======
+Partition        Paths                   Setup   Hold    Setup   Hold
+                                         SS (ps) SS (ps) FF (ps) FF (ps)
+================ ======================= ======= ======= ======= =======
+u_lane0 (R0)     from neighbours         720.4   80.1    916.9   24.5
+u_lane0 (R0)     to neighbours           618.7   118.2   863.8   62.9
+u_lane0 (R0)     from ports              173.5   186.9   340.8   92.9
+u_lane0 (R0)     to ports                140.9   360.8   298.9   245.0
+u_lane1 (R0)     from neighbours         666.0   117.7   916.8   48.7
+u_lane1 (R0)     to neighbours           678.6   70.5    910.3   30.2
+u_lane1 (R0)     from ports              -36.0   317.1   216.5   181.2
+u_lane1 (R0)     to ports                46.5    491.6   269.5   303.5
+u_lane2 (MY)     from neighbours         665.4   116.6   917.8   45.8
+u_lane2 (MY)     to neighbours           703.4   80.3    920.4   39.2
+u_lane2 (MY)     from ports              -7.1    343.4   221.7   199.1
+u_lane2 (MY)     to ports                184.3   377.4   364.5   220.7
+u_lane3 (MY)     from neighbours         616.8   125.3   847.1   61.6
+u_lane3 (MY)     to neighbours           566.7   83.8    819.0   17.9
+u_lane3 (MY)     from ports              15.8    331.8   196.9   223.5
+u_lane3 (MY)     to ports                162.1   349.5   347.1   198.0
+u_exchange (R0)  from neighbours         497.5   194.7   719.5   85.8
+u_exchange (R0)  to neighbours           449.7   68.1    758.6   11.4
+u_exchange (R0)  from ports              46.0    287.7   233.0   168.7
+u_exchange (R0)  to ports                173.4   384.4   348.4   220.1
+================ ======================= ======= ======= ======= =======
+
+Every path between a partition and its neighbours meets setup and hold in
+all four lane placements, the mirrored ones included. The tightest is hold
+from the exchange's ``imp_slot[63]`` to the lane 3 station in channel 4, at
+11.4 ps at FF. The mean register arrivals of the partitions differ by 6.4 ps
+at SS and 4.8 ps at FF, against the 40 ps assumed. Two scan paths from the
+top's ``scan_in`` pins miss setup at SS, by 36.0 ps into u_lane1 and by
+7.1 ps into u_lane2. They run from the west edge to the scan pins of these
+lanes on their exchange-facing edges, 150 to 200 um away, and their budget
+is the top's input delay of 530 ps rather than the partition's.
 
 10 Scan
 =======

@@ -7,6 +7,7 @@ CHECK_THREADS     ?= 3
 CHECK_LIMITS      ?= scripts/checks/limits.txt
 CHECK_LEVELS      ?= cpe_lane cpe_exchange felting_cpe
 CHECK_CORNERS     ?= slow fast
+CHECK_SIGNOFF     ?= build/signoff
 CHECK_LOGS        := build/checks/logs
 CHECK_OPENROAD    := openroad -exit -no_init -threads 1
 CHECK_STA         := sta -no_init -exit -threads 1
@@ -73,7 +74,7 @@ check-flat_timing:
 	  $(MAKE) --no-print-directory check-flat_timing-$$corner || status=1; done; exit $$status
 
 check-flat_timing-%:
-	$(call run_check,flat_timing_$*,CORNER=$* LIMITS=$(CHECK_LIMITS) \
+	$(call run_check,flat_timing_$*,CORNER=$* LIMITS=$(CHECK_LIMITS) SIGNOFF_DIR=$(CHECK_SIGNOFF) \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl,flat_timing $*)
 
 # ------------------------------------------------------------------

@@ -34,9 +34,10 @@ switch $corner {
 
 # Every level's netlist and parasitics as sign-off wrote them, so that
 # their names agree.
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
 set netlists {}
 foreach level $check_levels {
-  set path build/signoff/$level/layout/final.v
+  set path $signoff_dir/$level/layout/final.v
   if {![file isfile $path]} {
     fail "$path does not exist"
   }
@@ -50,7 +51,7 @@ if {[llength $failures] > 0} {
 # fails the check, and the rest is still timed and reported.
 set parasitics {}
 foreach level $check_levels {
-  set path build/signoff/$level/parasitics/$process.spef
+  set path $signoff_dir/$level/parasitics/$process.spef
   if {[file isfile $path]} {
     dict set parasitics $level $path
   } else {
@@ -95,12 +96,58 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
+# Top cells keep their module in their names, and their region is
+# that of the module's fence at placement. Ports form a region of
+# their own, and cells without a module belong to no region.
+set top_regions {
+  west      {u_ingress.* u_reset_port.* u_reset_spine.* u_reset_west*}
+  channel_1 {g_channel?0?.*}
+  channel_2 {g_channel?1?.* u_centre_station.* u_reset_centre* u_reset_exchange.*}
+  channel_3 {g_channel?2?.*}
+  channel_4 {g_channel?3?.*}
+  east      {u_egress.* u_sequencer.* u_reset_east*}
+}
+
 proc region_of {name} {
+  set name [string map {\\ ""} $name]
+  if {[string first / $name] < 0} {
+    return port
+  }
   set first [lindex [split $name /] 0]
-  if {[string match u_lane? $first] || $first eq "u_exchange"} {
+  if {[dict exists $::partitions $first]} {
     return $first
   }
+  dict for {region patterns} $::top_regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $first]} {
+        return $region
+      }
+    }
+  }
   return top
+}
+
+# A path's pins run from its endpoint back through the launching
+# register to the clock port, so the launch is the last pin that is not
+# on the clock network.
+proc launch_pin {pins} {
+  foreach pin [lreverse $pins] {
+    if {![sta::is_clock $pin]} {
+      return $pin
+    }
+  }
+  error "no data pin on the path to [get_full_name [lindex $pins 0]]"
+}
+
+# Slack, launch and capture of the worst path that a search returns
+proc worst_path {arguments} {
+  set ends [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set path_end [lindex $ends 0]
+  set pins [[$path_end path] pins]
+  return [list [ps [$path_end slack]] [get_full_name [launch_pin $pins]] [get_full_name [lindex $pins 0]]]
 }
 
 set report_file build/checks/flat_timing/$corner.txt
@@ -127,59 +174,158 @@ if {$hold < [limit hold_slack_min_ps]} {
 }
 
 # ------------------------------------------------------------------
-# Neighbour hold
+# Regions and partition pins
 # ------------------------------------------------------------------
 
-# The worst hold path of every endpoint with less than 100 ps above the
-# limit is sorted by the regions of its launch and capture.
-# find_timing_paths takes the library's time unit (ps for this kit),
-# not seconds. A window in seconds let through only the failing paths.
-set window [sta::time_sta_ui [expr {([limit neighbour_hold_min_ps] + 100.0) * 1e-12}]]
-set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max $window]
-set neighbour {}
-# A path's pins run from its endpoint back through the launching
-# register to the clock port, so the launch is the last pin that is not
-# on the clock network.
-proc launch_pin {pins} {
-  foreach pin [lreverse $pins] {
-    if {![sta::is_clock $pin]} {
-      return $pin
-    }
+set region_cells [dict create]
+foreach cell [get_cells *] {
+  set region [region_of [get_full_name $cell]/]
+  if {$region ne "top" && ![dict exists $partitions $region]} {
+    dict lappend region_cells $region $cell
   }
-  error "no data pin on the path to [get_full_name [lindex $pins 0]]"
+}
+dict for {region patterns} $top_regions {
+  if {![dict exists $region_cells $region]} {
+    fail "no top cell lies in region $region"
+    dict set region_cells $region {}
+  }
 }
 
-foreach path_end $ends {
-  set pins    [[$path_end path] pins]
-  set first   [launch_pin $pins]
-  set capture [region_of [get_full_name [lindex $pins 0]]]
-  set launch  [region_of [get_full_name $first]]
-  if {$capture eq $launch} {
-    continue
+# The clock pin is left out, so that a search through the inputs finds
+# only data paths. The scan pins meet only the top's scan ports, and
+# the other pins only the top logic and the other partitions, so the
+# two groups are kept apart too.
+set partition_inputs  [dict create]
+set partition_outputs [dict create]
+set partition_groups  [dict create]
+dict for {instance level} $partitions {
+  set groups {into_ports {} into_neighbours {} out_ports {} out_neighbours {}}
+  foreach pin [get_pins -quiet $instance/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    set side [expr {[get_property $pin direction] eq "input" ? "into" : "out"}]
+    if {$name eq "clk"} {
+      continue
+    }
+    set group [expr {[string match scan_* $name] ? "ports" : "neighbours"}]
+    dict lappend groups ${side}_$group $pin
   }
-  set slack [ps [$path_end slack]]
-  set key "$launch -> $capture"
-  if {![dict exists $neighbour $key] || $slack < [lindex [dict get $neighbour $key] 0]} {
-    dict set neighbour $key [list $slack [get_full_name $first] [get_full_name [lindex $pins 0]]]
+  dict set partition_groups  $instance $groups
+  dict set partition_inputs  $instance [concat [dict get $groups into_ports] [dict get $groups into_neighbours]]
+  dict set partition_outputs $instance [concat [dict get $groups out_ports] [dict get $groups out_neighbours]]
+  dict set region_cells      $instance [get_cells -quiet $instance/*]
+  dict for {group pins} $groups {
+    if {[llength $pins] == 0} {
+      fail "$instance has no pins of group $group in the linked netlist"
+    }
   }
 }
-note "neighbour hold: [llength $ends] endpoints within 100 ps of the limit, [dict size $neighbour] region pairs"
+
+# ------------------------------------------------------------------
+# Hold between neighbours
+# ------------------------------------------------------------------
+
+# Every pair of regions that a port path joins, launch first. A lane
+# meets the exchange, its own channel and the ports of its scan chains.
+# The exchange also meets the ingress (cfg_), the sequencer and egress
+# (seq_) and the reset leaf in channel 2.
+set neighbour_pairs {}
+foreach {lane channel} {u_lane0 channel_1 u_lane1 channel_2 u_lane2 channel_3 u_lane3 channel_4} {
+  lappend neighbour_pairs \
+    $lane u_exchange  u_exchange $lane \
+    $channel $lane    $lane $channel \
+    u_exchange $channel \
+    port $lane        $lane port
+}
+lappend neighbour_pairs \
+  west u_exchange     u_exchange west \
+  east u_exchange     u_exchange east \
+  channel_2 u_exchange \
+  port u_exchange     u_exchange port
+
+# A partition launches through its outputs, and captures through its
+# inputs unless the launch is a partition too. A top region launches
+# and captures at its cells, the ports at the ports.
+proc pair_search {launch capture} {
+  global partitions partition_inputs partition_outputs region_cells
+  set arguments {}
+  if {$launch eq "port"} {
+    lappend arguments -from [all_inputs -no_clocks]
+  } elseif {[dict exists $partitions $launch]} {
+    lappend arguments -through [dict get $partition_outputs $launch]
+  } else {
+    lappend arguments -from [dict get $region_cells $launch]
+  }
+  if {$capture eq "port"} {
+    lappend arguments -to [all_outputs]
+  } elseif {[dict exists $partitions $capture] && ![dict exists $partitions $launch]} {
+    lappend arguments -through [dict get $partition_inputs $capture]
+  } else {
+    lappend arguments -to [dict get $region_cells $capture]
+  }
+  return $arguments
+}
+
+note "hold between neighbours, worst path of each pair (at least [limit neighbour_hold_min_ps] ps):"
 set neighbour_worst ""
-dict for {key entry} $neighbour {
-  lassign $entry slack from to
+foreach {launch capture} $neighbour_pairs {
+  set key "$launch -> $capture"
+  if {[catch {worst_path [concat -path_delay min [pair_search $launch $capture]]} worst]} {
+    fail "hold $key: $worst"
+    continue
+  }
+  if {$worst eq ""} {
+    fail "hold $key: no path found"
+    continue
+  }
+  lassign $worst slack from to
   note [format "  %-26s %8.1f ps  %s to %s" $key $slack $from $to]
   if {$neighbour_worst eq "" || $slack < $neighbour_worst} {
     set neighbour_worst $slack
   }
   if {$slack < [limit neighbour_hold_min_ps]} {
-    fail [format "neighbour hold %s %.1f ps" $key $slack]
+    fail [format "hold %s %.1f ps" $key $slack]
   }
 }
-if {$neighbour_worst eq ""} {
-  set neighbour_figure "above [expr {[limit neighbour_hold_min_ps] + 100}] ps"
-} else {
-  set neighbour_figure [format "%.1f ps" $neighbour_worst]
+set neighbour_figure [expr {$neighbour_worst eq "" ? "not found" : [format "%.1f ps" $neighbour_worst]}]
+
+# ------------------------------------------------------------------
+# Paths into and out of each partition
+# ------------------------------------------------------------------
+
+# The four lane copies share one port budget. Their own port paths,
+# mirrored copies included, show whether it holds in every placement.
+note "paths into and out of each partition (setup at least [limit setup_slack_min_ps] ps,\
+  hold at least [limit neighbour_hold_min_ps] ps):"
+set port_worst [dict create max "" min ""]
+set group_labels {
+  into_neighbours "into %s from neighbours"
+  into_ports      "into %s from ports"
+  out_neighbours  "out of %s to neighbours"
+  out_ports       "out of %s to ports"
+}
+dict for {instance level} $partitions {
+  dict for {group label} $group_labels {
+    set pins [dict get $partition_groups $instance $group]
+    foreach {delay kind limit_key} {max setup setup_slack_min_ps min hold neighbour_hold_min_ps} {
+      set key "$kind [format $label $instance]"
+      if {[catch {worst_path [list -path_delay $delay -through $pins]} worst]} {
+        fail "$key: $worst"
+        continue
+      }
+      if {$worst eq ""} {
+        fail "$key: no path found"
+        continue
+      }
+      lassign $worst slack from to
+      note [format "  %-40s %8.1f ps  %s to %s" $key $slack $from $to]
+      if {[dict get $port_worst $delay] eq "" || $slack < [dict get $port_worst $delay]} {
+        dict set port_worst $delay $slack
+      }
+      if {$slack < [limit $limit_key]} {
+        fail [format "%s %.1f ps" $key $slack]
+      }
+    }
+  }
 }
 
 # ------------------------------------------------------------------
@@ -204,11 +350,6 @@ proc arrivals {pin} {
     error "no propagated clock arrives at [get_full_name $pin]"
   }
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-proc midway {pin} {
-  lassign [arrivals $pin] early late
-  return [expr {($early + $late) / 2.0}]
 }
 
 proc leaf_loads {net} {
@@ -299,11 +440,15 @@ if {[llength $tap_depths] != 1} {
         fail "tap $label drives no cell"
         continue
       }
-      set sum 0.0
+      set early_sum 0.0
+      set late_sum  0.0
       foreach load $loads {
-        set sum [expr {$sum + [midway $load]}]
+        lassign [arrivals $load] early late
+        set early_sum [expr {$early_sum + $early}]
+        set late_sum  [expr {$late_sum + $late}]
       }
-      dict set tap_arrivals $label [expr {$sum / [llength $loads]}]
+      dict set tap_arrivals $label [list [expr {$early_sum / [llength $loads]}] \
+        [expr {$late_sum / [llength $loads]}]]
     }
   }
   if {[dict size $tap_arrivals] != 8} {
@@ -314,11 +459,14 @@ if {[llength $tap_depths] != 1} {
 
 set tap_spread ""
 if {[dict size $tap_arrivals] > 0} {
-  note "tap arrivals, midway between early and late, at the first cells past each tap:"
+  note "tap arrivals at the first cells past each tap, early, late and midway:"
+  set values {}
   dict for {label arrival} $tap_arrivals {
-    note [format "  %-40s %8.1f ps" $label $arrival]
+    lassign $arrival early late
+    set middle [expr {($early + $late) / 2.0}]
+    lappend values $middle
+    note [format "  %-40s %8.1f %8.1f %8.1f ps" $label $early $late $middle]
   }
-  set values [dict values $tap_arrivals]
   set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
   note [format "tap spread %8.1f ps (at most %s)" $tap_spread [limit tap_spread_max_ps]]
   if {$tap_spread > [limit tap_spread_max_ps]} {
@@ -334,6 +482,8 @@ set latest  ""
 set lowest  ""
 set highest ""
 set flops 0
+set region_flops {}
+set region_sums  {}
 foreach pin [all_registers -clock_pins] {
   set master [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
   if {![regexp {/(SDF|DFF)} $master]} {
@@ -345,6 +495,12 @@ foreach pin [all_registers -clock_pins] {
   }
   lassign $times early late
   set middle [expr {($early + $late) / 2.0}]
+  set region [region_of [get_full_name $pin]]
+  dict incr region_flops $region
+  if {![dict exists $region_sums $region]} {
+    dict set region_sums $region 0.0
+  }
+  dict set region_sums $region [expr {[dict get $region_sums $region] + $middle}]
   incr flops
   if {$latest eq "" || $late > $latest} { set latest $late }
   if {$lowest eq "" || $middle < $lowest} { set lowest $middle }
@@ -364,6 +520,30 @@ if {$flops == 0} {
   if {$skew > [limit flop_skew_max_ps]} {
     fail [format "skew at flops %.1f ps" $skew]
   }
+
+  # The partition port budgets assume that the mean flop arrivals of
+  # two partitions differ by at most 40 ps. That is reported here and
+  # judged only through the hold paths above.
+  note "mean midway arrival at the flops of each partition and region:"
+  set partition_means {}
+  foreach region [lsort -dictionary [dict keys $region_flops]] {
+    set mean [expr {[dict get $region_sums $region] / [dict get $region_flops $region]}]
+    note [format "  %-14s %8.1f ps at %d flops" $region $mean [dict get $region_flops $region]]
+    if {[dict exists $partitions $region]} {
+      lappend partition_means $mean
+    }
+  }
+  set flop_sum 0.0
+  dict for {region sum} $region_sums {
+    set flop_sum [expr {$flop_sum + $sum}]
+  }
+  note [format "  %-14s %8.1f ps at %d flops" "all" [expr {$flop_sum / $flops}] $flops]
+  if {[llength $partition_means] != [dict size $partitions]} {
+    fail "flops found in [llength $partition_means] of [dict size $partitions] partitions"
+  } else {
+    note [format "partition means differ by %.1f ps (budgets assume at most 40)" \
+      [expr {[tcl::mathfunc::max {*}$partition_means] - [tcl::mathfunc::min {*}$partition_means]}]]
+  }
 }
 
 close $report
@@ -371,6 +551,10 @@ close $report
 set summary [format "setup %.1f ps, hold %.1f ps, neighbour hold %s" $setup $hold $neighbour_figure]
 if {$tap_spread ne ""} {
   append summary [format ", tap spread %.1f ps" $tap_spread]
+}
+if {[dict get $port_worst max] ne "" && [dict get $port_worst min] ne ""} {
+  append summary [format ", partition ports setup %.1f ps and hold %.1f ps" \
+    [dict get $port_worst max] [dict get $port_worst min]]
 }
 if {$flops > 0} {
   append summary [format ", insertion %.1f ps, skew %.1f ps" $latest $skew]
