@@ -456,16 +456,19 @@ substep, and a lost exchange leaves every clock still.
 7.1 Model and generator
 -----------------------
 
-``python3 -m unittest tests/test_cpe_model.py`` runs 41 tests, all passing:
+``python3 -m unittest tests/test_cpe_model.py`` runs 42 tests, all passing:
 opcode truth tables, latch and divider rules, the initialising substep, pass
 counts of the feedback chains, each program check of section 2.2 on a faulty
 program and on a clean one, the pass-length estimate on small cases, the reach
 of each sweep of section 6.1, and a replay of every case file through a fresh
-model. Each sweep test was seen to fail once on a broken generator: with the
-clock numbers of the latch programs fixed to one position, with three ratio-1
-divider programs, with the first slot program repeated, with the MUX
-readers of the bypass sweep replaced by XOR, and with every export of the
-old-value sweep written from position *s* mod 4 in every turn.
+model. The reach of the count sweep is every pair of divider number and
+position, 128 in all, each at ratio 129. Each sweep test was seen to fail once
+on a broken generator: with the clock numbers of the latch programs fixed to
+one position, with three ratio-1 divider programs, with divider *n* of the
+count program placed in position *n* mod 4 in every lane (32 pairs instead of
+128), with the first slot program repeated, with the MUX readers of the bypass
+sweep replaced by XOR, and with every export of the old-value sweep written
+from position *s* mod 4 in every turn.
 
 7.2 Bench on the RTL
 --------------------
@@ -486,7 +489,7 @@ word instead of ORing it into the old one, and a behavioural model of
      - Note
    * - ``config``
      - pass
-     - 9,725
+     - 19,586
      -
    * - ``workload``
      - pass
@@ -533,11 +536,14 @@ word instead of ORing it into the old one, and a behavioural model of
      - 2,697
      -
 
-The bench check of ``signoff`` (``--only bench``) passed all twelve runs,
-which took 11.9 s together on the shared build machine under load. The
-full old-value sweep makes ``export_burst`` 2.6 s long, against 0.85 s with
-the earlier sweep of eight slots, measured with the same build. The
-measured pass length equals the estimate of section 3.
+The cycle counts and times come from the bench check of ``signoff``
+(``signoff run -j 2 --only bench signoff/felting_cpe.toml``), run on
+21 December 2026 on the working tree of commit 7240c47. It passed all twelve
+runs, whose simulations took 14.6 s of CPU time together on the shared build
+machine under a load average of about 14. The count sweep makes ``config``
+the longest run, at 3.7 s. The full old-value sweep makes ``export_burst``
+2.6 s long, against 0.85 s with the earlier sweep of eight slots in an
+earlier build. The measured pass length equals the estimate of section 3.
 
 The bench was seen to fail on bad input: with one bit of an expected
 vector of ``nonconv`` inverted it reports the vector and ends with

@@ -459,6 +459,18 @@ class Sweeps(unittest.TestCase):
             values = {ratio >> bit & 1 for _, _, ratio in ratios}
             self.assertEqual(values, {0, 1}, "ratio bit %d" % bit)
 
+    def test_count_sweep_numbers_and_positions(self):
+        program = make_cases.count_setting()
+        counted = set()
+        for lane, _, position, evaluation in placed(program):
+            if evaluation.opcode != cpe.OP_DIV:
+                continue
+            number = evaluation.source_c & 0x1F
+            counted.add((number, position))
+            self.assertEqual(program.ratios[(lane, number)],
+                             make_cases.COUNT_RATIO)
+        self.assertEqual(len(counted), cpe.DIVIDERS * 4)
+
     def test_slot_sweep_uses_every_slot_and_offset(self):
         rng = random.Random(5)
         used = set()

@@ -44,7 +44,7 @@ made it.
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
-| Mutants caught | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run --only mutants` at b68b264 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 485.4 ps, 76.6 ps and 5.5 ps at SS; 324.4 ps, 61.3 ps and 4.4 ps at FF | R09 |
 | Neighbour hold, flat | slack >= 0 at SS and FF | +68.1 ps at SS, +11.4 ps at FF (`make check-flat_timing`) | R09 |
