@@ -247,7 +247,15 @@ proc fence_loose_cells {} {
           lappend remaining $inst
           continue
         }
-        join_fence $inst [most_common [set $side]]
+        # A cell whose loads lie in several fences stays on its driver's
+        # side. Placed with the commonest load, a repair buffer for a west
+        # net stood in the east region, and its west loads were reached
+        # across the die and back (-188 ps at the tree stage).
+        if {$side eq "loads" && [llength [lsort -unique $loads]] > 1 && [llength $drivers] > 0} {
+          join_fence $inst [most_common $drivers]
+        } else {
+          join_fence $inst [most_common [set $side]]
+        }
         incr moved
       }
       if {$moved > 0} {
