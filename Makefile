@@ -85,7 +85,8 @@ route: cts
 # passes the database on unchanged when every figure has its margin.
 eco: route
 	@$(STAGE) eco $(BUILD)/6_eco.odb \
-	  flow/eco.tcl flow/eco_extract.tcl flow/vt_swap.tcl $(LIBRARIES) $(CONSTRAINTS) $(BUILD)/6_route.odb -- \
+	  flow/eco.tcl flow/eco_extract.tcl flow/vt_swap.tcl $(call LEVEL_FILES,eco) \
+	  $(LIBRARIES) $(CONSTRAINTS) $(BUILD)/6_route.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 
 finish: eco

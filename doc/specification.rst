@@ -445,8 +445,12 @@ cpe_exchange 1,967.9          4,665.8          26.352       42.2%
 ============ ================ ================ ============ ============
 
 The exchange is wider than 53% would make it, because its SRAM pins need an
-8.64 um channel beside the macros (signoff/pending). The row then needs
-the following width::
+8.64 um channel beside the macros. Its height is therefore lowered instead,
+in steps of two grid steps (4.32 um) so that it stays centred on the grid,
+to 144.72 um, where its sizing utilization is 52.3% (R10). It stands 19.44
+um from the north and south edges, its pins and clock pin at the lanes'
+mid-height, and the rows above and below it belong to the centre region.
+The row then needs the following width::
 
     width = 4 x 67.392 + 26.352 + 43.2 (channels) + 8.64 (west) + 19.44 (east)
           = 367.2 um
@@ -669,7 +673,50 @@ fakeram_256x64                  2.5 mW each, 5 mW for the two
 
 The limit is shared because the drops of the two levels add. At a 50 um
 pitch the outline holds seven columns and three rows of feed points a rail
-(estimate).
+(estimate). Sign-off feeds the top over its whole M9 straps, not yet at
+these feed points, so its drop figures are lower than the feed points
+would give (signoff/pending).
+
+8.1 Partition grid
+------------------
+
+The lane's grid is sized from its current. At the workload the lane draws
+17.7 mW, 25.3 mA at 0.7 V, of which the two SRAMs take 13.0 mW and the
+logic 4.8 mW (R09). The logic current spread over the 9,370 um2 of the
+core outside the SRAMs is 0.73 nA/um2, so each rail pair carries 0.20 nA
+per um of row. The M1 and M2 rails in parallel have 28 ohm/um, and with a
+strap of each net every 7.2 um no rail point is more than 3.6 um from a
+strap. The drop along the rails is then::
+
+    0.20e-9 x 28 x 3.6^2 / 2 = 0.04 mV, 0.005% of the supply
+
+Each SRAM (9.3 mA) stands under three straps of each net at that pitch,
+which drop onto its M4 supply pins. Along a 0.216 um M5 strap (2.1 ohm/um)
+fed every 10.8 um by the top's M8 pairs, the SRAM current of 37 uA per um
+of strap gives 1.2 mV, 0.16%, between two feeds. Both figures are well
+inside the partition's 1% share, so the pitch is set by routing. The first
+full pass had a strap of each net every 2.16 um, whose stacks down to the
+rails every 0.54 um took 10 to 14% of the M3 and M5 tracks and left the
+detailed router with 6,751 markers (R09). At 7.2 um the stacks take a
+third of that, and the trial route after placement overflowed by 363 in
+place of 6,198 (R10). The exchange keeps its grid of the first pass, a
+strap of each net every 2.16 um, because it routed without a marker.
+
+8.2 Top grid
+------------
+
+Sign-off loads each partition at the middle of its M5 supply pins, which
+is the die's mid-height for every partition. In the first full pass the
+nearest M8 straps were 10.8 um above and below that line, and the whole
+current of a partition ran along that length of its 0.12 um straps and
+through two stacks of four cuts a strap (5.36% at the exchange, R09). The
+top now has a VDD and VSS pair of 0.8 um M8 straps every 10.8 um, one pair
+straddling the mid-height line 0.65 um either side of it. A lane strap
+then carries 2.8 mA from stacks at most 0.65 um away, and a distributed
+load sits at most 5.4 um from a feed. The via stacks from M8 to the
+partition straps keep two by two cuts, so that their pads on M6 and M7
+leave the tracks of the buses that cross the partitions. The top's own
+regions and channels have the lane's M5 pitch.
 
 9 Timing
 ========
@@ -910,10 +957,10 @@ cpe_exchange cells                           19,000               4,016 synthesi
 Top logic cells                              11,000               14,111 synthesised (R01), 14,858 placed (R02)
 Block cells, placed                          122,000              135,640 (R02)
 cpe_lane width                               58 um                68.256 um (R02), 67.392 um (R07)
-cpe_exchange width                           38 um                26.352 um (R02)
+cpe_exchange width                           38 um                26.352 um (R02), 26.352 x 144.72 um (R10)
 Outline                                      177 x 354 um         181.44 x 362.88 um (R02), 183.6 x 367.2 um (R07)
 cpe_lane utilization                         53%                  53.4% (R02), 53.1% (R07)
-cpe_exchange utilization                     53%                  43.6% (R02), 42.2% (R07)
+cpe_exchange utilization                     53%                  43.6% (R02), 42.2% (R07), 52.3% (R10)
 Longest lane scan chain                      1,402 flops          1,225 flops (R02)
 Longest top scan chain                       1,380 flops          910 flops (R02)
 SLVT share, worst level                      25% at most          0% placed (R02)

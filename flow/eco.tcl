@@ -65,9 +65,91 @@ set needed [expr {$before_setup < $setup_margin || $before_hold < $hold_margin |
 
 set changed_nets 0
 set changed_cells 0
+set swapped_cells 0
 set markers 0
 
+# ------------------------------------------------------------------
+# Flavour swaps
+# ------------------------------------------------------------------
+
+# An SLVT twin has the footprint and pins of its LVT cell, so these
+# swaps need no placement or routing. Setup paths below the margin get
+# SLVT as in the tree and route stages, and so does the driver of each
+# net whose load pin is over the slew limit.
 if {$needed} {
+  incr swapped_cells [vt_swap_paths slow $setup_margin 0.15]
+
+  set report_file $build/reports/eco_slew_before.rpt
+  report_check_types -max_slew -violators > $report_file
+  set channel [open $report_file]
+  set drivers {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    foreach pin [get_pins -quiet $pin_name] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $channel
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [regexp {^hold\d+$} $name]} {
+      continue
+    }
+    set twin [vt_swap_twin [[$inst getMaster] getName]]
+    if {$twin ne "" && [llength [get_lib_cells -quiet */$twin]] > 0} {
+      replace_cell $name [lindex [get_lib_cells */$twin] 0]
+      incr swapped_cells
+    }
+  }
+  # SLVT also speeds the short paths that share cells with long ones. On
+  # each hold path below the margin, SLVT cells go back to LVT one at a
+  # time wherever setup keeps its margin.
+  # Cell names are taken from every path first, because a swap makes
+  # the paths found before it invalid.
+  set hold_cells {}
+  foreach end [find_timing_paths -path_delay min -scenes fast \
+                 -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      if {$slash >= 0} {
+        dict set hold_cells [string range $name 0 [expr {$slash - 1}]] 1
+      }
+    }
+  }
+  foreach inst_name [dict keys $hold_cells] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} slower]} {
+      continue
+    }
+    set faster [[$inst getMaster] getName]
+    replace_cell $inst_name [lindex [get_lib_cells */$slower] 0]
+    if {[sta::worst_slack -max -scene slow] < $setup_margin} {
+      replace_cell $inst_name [lindex [get_lib_cells */$faster] 0]
+    } else {
+      incr swapped_cells
+    }
+  }
+
+  lassign [timing_figures] swap_setup swap_hold swap_hold_slow swap_slew swap_cap
+  set needed [expr {$swap_setup < $setup_margin || $swap_hold < $hold_margin ||
+                    $swap_hold_slow < $hold_margin || $swap_slew > 0 || $swap_cap > 0}]
+}
+
+# A level may allow the ECO to add and resize cells and reroute their
+# nets. The router then reworks the whole block: on the lane its first
+# pass left 2,650 violations and it stood at 24 for passes of eight to
+# ten minutes on one thread (R10), so no level allows it by default.
+set eco_reroute 0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
+if {$needed && $eco_reroute} {
 
   # ----------------------------------------------------------------
   # Snapshot
@@ -185,7 +267,12 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 \
 
 set summary [open $build/reports/eco_summary.txt w]
 puts $summary [format "%-34s %s" "level" $level]
-puts $summary [format "%-34s %s" "ECO made" [expr {$needed ? "yes" : "no, every figure within its margin"}]]
+puts $summary [format "%-34s %d" "cells swapped in flavour" $swapped_cells]
+puts $summary [format "%-34s %s" "cells added and rerouted" \
+  [expr {$needed && $eco_reroute ? "yes" : "no"}]]
+puts $summary [format "%-34s %s" "figures left short of margin" \
+  [expr {$after_setup < $setup_margin || $after_hold < $hold_margin || $after_hold_slow < $hold_margin ||
+         $after_slew > 0 || $after_cap > 0 ? "yes" : "no"}]]
 puts $summary [format "%-34s %.1f / %.1f ps" "setup WNS slow, before / after" $before_setup $after_setup]
 puts $summary [format "%-34s %.1f / %.1f ps" "hold WNS fast, before / after" $before_hold $after_hold]
 puts $summary [format "%-34s %.1f / %.1f ps" "hold WNS slow, before / after" $before_hold_slow $after_hold_slow]
