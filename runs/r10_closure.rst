@@ -146,3 +146,89 @@ nevertheless reworked the whole lane: its first pass ended with 2,650
 violations, and the passes after it took several minutes each, as in
 the route stage. An ECO on this database therefore costs about as much as
 a route, which the flow's schedule has to allow for.
+
+4 Top
+=====
+
+4.1 Trial on the lane's placement views
+---------------------------------------
+
+A first top was placed and routed on the lane's placement and tree
+views, and the exchange's routed one, to try the new hooks before the
+lane was routed. Its trial route after placement overflowed by 158, most
+of it on M6 over ``u_lane2`` and in the east region, where the pairs of M8
+straps now put their stacks' pads on M6 every 10.8 um; the route stage's
+global route, with nothing of M6 held back, had none. A tree built on the
+lane's placement view is meaningless at the top, because that view's
+clock pin carries every flop of the lane (taps at 1.1 to 1.6 ns); the tree
+view gave taps within 12.3 ps. Setup after the tree's repair was -188 ps,
+from ``rst_n`` through a NOR gate in the ingress to a repair buffer that
+the fences had placed in the east region, and back across the die to the
+ingress counters. The buffer's loads lay in two fences, and the fallback
+rule took the commonest. A cell whose loads lie in several fences now
+joins its driver's.
+
+4.2 Run
+-------
+
+The top was then built against the routed exchange (``6_final``) and the
+lane's routed database before its ECO (``ABSTRACT_SOURCE=6_route``), whose
+pins and blockages are those of the final lane. Its stages were run as
+the stage scripts in order, outside make, so that the lane's ECO could go
+on beside it. The placement, with the exchange shorter and its rows in the
+centre region's fence, overflowed the trial route by 124. The tree stage
+added 4 lock-up latches and 556 channel repeaters on 397 net sides:
+
+.. code-block:: text
+
+   tap arrival spread, slow           12.3 ps
+   tap arrival spread, fast           10.6 ps
+   insertion mean/min/max, slow       482.8 / 431.9 / 523.8 ps
+   setup WNS after repair, slow       22.8 ps
+
+Global route had no overflow, and repair at global route left setup at
++57.6 ps at SS and hold at +5.2 ps at FF with global route parasitics.
+
+3.5 ECO by flavour and lane sign-off
+------------------------------------
+
+The ECO stage now swaps flavours only, which needs no placement or
+routing: SLVT on setup paths below its margin and on the driver of each
+net over the slew limit, and LVT again for SLVT cells on hold paths below
+the margin wherever setup keeps its own. Reading its extraction in a
+session of its own, it found the lane at setup -15.1 ps at SS, hold +2.7
+ps at FF and 63 pins over the slew limit, and left it at:
+
+.. code-block:: text
+
+   cells swapped in flavour           32
+   setup WNS slow, before / after     -15.1 / 7.1 ps
+   hold WNS fast, before / after      2.7 / 0.6 ps
+   slew violations, before / after    63 / 29
+
+``signoff run -j 4 signoff/cpe_lane.toml --record`` then passed every check
+but the slew limit:
+
+.. code-block:: text
+
+   figures: bench_pass_cycles=304 synth_cells=29442 die_area_um2=12373
+   core_area_um2=12179 cell_area_um2=3805.8 wire_length_um=3.297e+05
+   power_mw=17.743 period_ns=1.176 setup_slack_ns=0.003781
+   hold_slack_ns=0.000607 timed_endpoints=10472
+   OPEN  electrical   fail slew/func/SS: 29 pins over; worst place4946/A
+         0.374 ns (at most 0.32); slew/func/FF: 6 pins over; worst
+         _29048_/A2 0.3274 ns
+
+Routing, DRC (no marker in a judged rule on the 36 windows drawn), LVS,
+slack (setup +3.8 ps at SS, hold +0.6 ps at FF), IR drop (0.52% against
+the partition's 1%), the bench, gate-level simulation, coverage and
+mutants (28 of 30, 20 of 20) passed. The run's verdict was FAIL only
+because the pending rows of routing, DRC, LVS and slack no longer had a
+failure under them; they were removed, and the lane was signed off again
+with only the slew row left (section 6).
+
+The 29 pins lie on a few nets whose drivers are already SLVT. Buffering
+them needs new cells and a reroute, which the ECO does not yet afford, so
+the slew limit stays open for the lane. The margins that the lane now
+has at sign-off (3.8 ps of setup and 0.6 ps of hold) are thin, and the
+route stage's repair is where a later pass should gain them back.

@@ -16,7 +16,5 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.00 M7 0.10}
 # the nearest channel row.
 set legalise_options {-max_displacement {40 30}}
 
-# The first detailed pass took 50 minutes at four threads and left 3,795
-# violations (R09). The first full pass of the top ends after the second
-# pass (iterations 0 and 1), and sign-off counts the markers left.
-set detailed_route_passes 1
+# The top is routed to the router's own end. With a limit of two passes
+# it had left 449 violations (R10).
