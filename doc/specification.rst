@@ -917,6 +917,15 @@ limit. The top estimate is dominated by the ingress buffer (1,024 flops), the
 distribution and import stations and the egress registers. The synthesized
 flop counts replace these figures in section 12.
 
+Chains are stitched by location after global placement, and each top
+chain runs through the west, centre and east region trees. Where a chain
+passes from one region tree to the next, a lock-up latch (DLLx1, open
+while the launching flop's clock is low) stands beside the launching flop
+on its clock, so that the bit reaches the next flop half a cycle late and
+the skew between the trees cannot break hold in shift. Each top chain
+crosses two such boundaries, so the top has four latches (R10). A latch
+adds no bit to the chain.
+
 11 Known risks
 ==============
 

@@ -156,6 +156,24 @@ produce the figure.
      - 0
      - 630
      - 2,511
+   * - R10
+     - cpe_exchange
+     - GDS, sign-off
+     - +55.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 574
+   * - R10
+     - cpe_lane
+     - GDS, sign-off
+     - +3.8
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 3,806
 
 The records of the runs that decided something are:
 
@@ -168,6 +186,7 @@ The records of the runs that decided something are:
 - R07 Partitions at 183.6 um, rebuilt (``r07_partitions.rst``)
 - R08 Top by fences, H-tree and region trees (``r08_top_fences_clock.rst``)
 - R09 First full pass: routing, GDS, sign-off (``r09_first_full_pass.rst``)
+- R10 Closure pass: lane grid, SLVT by path, shorter exchange (``r10_closure.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.

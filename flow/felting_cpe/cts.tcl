@@ -72,7 +72,7 @@ dict for {chain flops} $chains {
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
     set scan_input [$capture findITerm SI]
     set shifted [$scan_input getNet]
-    set held [odb::dbNet_create $block scan_lockup_$lockups]
+    set held [odb::dbNet_create $block scan_lockup_${lockups}_q]
     $scan_input disconnect
     $scan_input connect $held
     [$latch findITerm D] connect $shifted
