@@ -232,3 +232,159 @@ them needs new cells and a reroute, which the ECO does not yet afford, so
 the slew limit stays open for the lane. The margins that the lane now
 has at sign-off (3.8 ps of setup and 0.6 ps of hold) are thin, and the
 route stage's repair is where a later pass should gain them back.
+
+4.3 Route, ECO and finish
+-------------------------
+
+The first route of this top kept the stage's old limit of two detailed
+passes and stopped with 449 violations. Without the limit, on twelve
+threads, the router converged:
+
+.. code-block:: text
+
+   setup WNS after repair, slow       53.2 ps
+   hold WNS after repair, fast        5.3 ps
+   global route overflow              0
+   routed wire length                 285787 um
+   router DRC markers                 0
+   detailed route time                2565 s
+
+The violations after each pass were 2,807, then about 1,600 during the
+second, 254, 5 and 0. In R09 the top had kept 630 after two passes.
+
+The four lock-up latches drove nets of their own name, which Icarus
+rejects in the netlist (``'scan_lockup_0' has already been declared``).
+The nets are now named ``scan_lockup_N_q`` by the tree stage. For this run
+the four nets of the routed database were renamed by a one-off script
+before the ECO stage, which changes no cell, wire or connection.
+
+The ECO stage swapped 54 cells and left the top at setup +66.0 ps at SS
+and hold +1.8 ps at FF, with 86 pins over the slew limit of 227 before
+(flow extraction). SLVT is 0.6% of the top's cells and hold buffers 4.32%
+of its cell area.
+
+4.4 Top sign-off
+----------------
+
+``signoff run -j 12 signoff/felting_cpe.toml --record`` ran on the routed
+top with the routed partitions' views. Lock, size, structure (the four
+lock-up latches are allowed by name), design, crossings, placement,
+equivalence, grid, parasitics, corners, the bench, macros, RTL, gate-level
+simulation, coverage, power, exceptions, constrained, SDC and mutants
+passed. Routing (no marker), slack (setup and hold at every corner and
+mode) and LVS passed too, but failed on their pending rows from R09, which
+had nothing left under them and were removed. The rest:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 86 pins over; worst _14648_/B 0.412 ns
+                      capacitance/func/SS: 1 pins over; worst _18173_/Y
+                      23.15 fF (at most 23.04)
+   FAIL  clocks       slew/func/TT: 109.88 ps (at most 60),
+                      u_egress.edge_data[73]$_SDFF_PP0_/CLK; 2 of 2229 pins
+   OPEN  ir           drop/VDD: 2.1991 % (at most 2), 15.4 mV at u_exchange
+                      drop/VSS: 2.246 %, 15.7 mV at u_exchange
+
+The lane's own sign-off was being run again while the top's power check
+read its results, so the top counted the lanes only with their Liberty
+power. ``signoff run -j 3 --only power,ir`` after the lane's run had
+finished gave the drop with every partition's own power:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.4201 % (at most 2), 16.9 mV at u_lane2 (235.8, 91.8)
+   fail drop/VSS: 2.4197 % (at most 2), 16.9 mV at u_lane3 (316.728, 91.8)
+   figures: power_mw=86.532
+
+The drop map of R09 showed where it came from: the largest currents ran
+along the partitions' M5 pins from the M8 straps at y 81.0 and 102.6 um to
+their middle at 91.8 um, 0.69 mA on each exchange strap, and down the
+2 x 2 cut stacks next to them. With a pair of M8 straps along the middle
+the peak fell from 5.36% to 2.42%. What is left is the resistance of the
+stacks (four cuts each on V5 to V7) and of the M8 and M9 mesh, and a
+stack with more cuts is the next step.
+
+The two flops with a slow clock pin stand at y 10 to 14 um in the east
+region, and the tree builder clustered them with eight flops at y 164 to
+168 um under a leaf buffer at y 135 um, 125 um away. The east region is
+19.44 um wide and 183.6 um tall, and a smaller cluster diameter for the
+region trees is the next step. The slew misses lie mostly in the egress
+decode, as in R09 (worst 0.714 ns then, 0.412 ns now), and the repeaters
+took the nets that cross partitions off the list.
+
+5 Own checks on the assembled block
+===================================
+
+The project's checks were run on the finished databases and on sign-off's
+netlists and parasitics of this pass:
+
+.. code-block:: text
+
+   flat_timing slow: PASS setup 26.9 ps, hold 18.0 ps, neighbour hold
+     70.4 ps, tap spread 5.6 ps, partition ports setup 65.8 ps and hold
+     70.4 ps, insertion 490.8 ps, skew 83.5 ps
+   flat_timing fast: PASS setup 262.5 ps, hold 0.6 ps, neighbour hold
+     17.1 ps, tap spread 5.4 ps, partition ports setup 262.5 ps and hold
+     17.1 ps, insertion 324.4 ps, skew 62.5 ps
+   scan_shift: PASS felting_cpe 12 chains of 1225/1225/1225/1225/1225/
+     1225/1225/1225/355/354/1113/1112 flops, 1289 bits each in 2514 cycles
+   vt_share: PASS cpe_lane 3.2 %, cpe_exchange 0.0 %, felting_cpe 0.6 %,
+     assembled 2.8 % SLVT (limit 25.0 %)
+   hold_buffers: PASS cpe_lane 2.83 %, cpe_exchange 4.11 %,
+     felting_cpe 4.32 %, assembled 3.07 % of cell area (limit 8.0 %)
+   utilisation: PASS cpe_lane 52.7 %, cpe_exchange 52.3 % at floorplan
+     (target 53.0 +- 1.0 %)
+
+Flat timing of the assembled block now meets setup at SS and hold at SS
+and FF, with every neighbour pair non-negative, so its pending row was
+removed. The scan shift simulation flushed every chain of the routed
+netlists, with the four lock-up latches in the top's chains. CI on a
+fresh clone of a2d47b8 with an empty HOME passed (10 passed, 0 failed),
+while the top was routed beside it.
+
+6 Findings of the review of the first full pass
+===============================================
+
+The findings are answered as follows.
+
+1. Lane grid: derived from the lane's current in specification 8.1,
+   measured at 0.52% against 1% by sign-off, and routed to no marker
+   (sections 3.1 and 3.3). No markers stayed under the SRAM seam, so the
+   seam needed no change. The top's regions and channels take the same
+   M5 pitch.
+2. Lane setup: SLVT by path (3.2% of the lane's cells) and a flavour ECO
+   met setup (+3.8 ps) and hold (+0.6 ps) at sign-off, and the share is
+   checked at every level.
+3. Top slew: each net that crosses two or more partitions has a repeater
+   in every channel between them (556 on 397 net sides), so no wire runs
+   across more than one partition unbuffered. The cross-die nets left
+   the slew list; 86 pins remain, most in the egress decode (open).
+4. Top drop: shown from the drop map and fixed by an M8 pair along the
+   partitions' middle, from 5.36% to 2.42% (open against 2%).
+5. Top routing: the top routes to the router's own end, with no marker,
+   and sign-off's routing check passes; the deck's result on the new top
+   is in section 4.4 when its run has ended.
+6. Hold across tap regions: lock-up latches where a chain changes region
+   tree; the top's hold passes at sign-off and flat, and the scan shift
+   simulation flushes all chains. The lane's hold on ``dist_data[114]``
+   passes at sign-off (+0.6 ps worst at FF).
+7. Partition views: the top's route, ECO and finish read the routed
+   lane's views, its placement and tree the routed lane before its ECO
+   (same pins and blockages), and sign-off the routed partitions' views.
+   ``make`` builds the top from the finished partitions' views.
+8. Exchange utilization: 52.3% at a height of 144.72 um (section 2).
+9. Mutants: the count sweep kills three lane survivors (verification 7.3).
+10. Every figure here comes from committed scripts, apart from the
+    one-off renaming of four nets in section 4.3.
+
+7 Not run or not done
+=====================
+
+- The top was built by the stage scripts in order, not by make, so its
+  stamps do not match, and ``make signoff`` from a clean checkout has not
+  been run on this pass. The lane's ECO that added cells was stopped, and
+  the flavour ECO now stands in for it.
+- The lane's slew limit, the top's slew, capacitance, clock slew and drop
+  stay open (``signoff/pending``).
+- Sign-off feeds the top over its whole M9 straps, not at the feed points
+  of specification 8.

@@ -12,16 +12,16 @@ exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 
 ![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py` from the routed top of R09, shows
-from west to east the lanes `u_lane0` and `u_lane1`, the exchange, the
-mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
+The picture, made by `flow/picture.py` from the routed top of R10, shows
+from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
+the mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
 partitions are grey, the top's M6 wires green and its M7 wires orange. The
-M7 wires over the east half of `u_lane3` lie beside the egress decode in the
-east region.
+M7 wires in the east region serve the egress decode.
 
-**The design is not signed off.** The exchange partition is signed off;
-the lane and the top have a first GDS and sign-off run with open misses
-(see Status).
+**The design is not signed off.** The exchange partition is signed off.
+The lane passes every sign-off check but its slew limit, and the top misses
+slew, one clock pin slew and its static drop share (see Status and
+`signoff/pending`).
 
 ## Targets and results
 
@@ -31,25 +31,28 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | exchange in sign-off timing +10.8 ps; lane in sign-off timing -72.8 ps (unfinished route); top in sign-off timing +14.2 ps; assembled block flat -72.8 ps, inside the lanes | R07, R09 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | exchange +8.8 ps and lane -2.6 ps in sign-off timing; top -5.5 ps on one station scan path; assembled block flat -6.0 ps | R07, R09 |
-| Hold buffers | under 8% of cell area | lane 2.47%, exchange 4.34%, top 4.17%, assembled 2.76% (`make check-hold_buffers`) | R09 |
-| SLVT share | at most 25% of cells | lane 0.1%, exchange 0.0%, top 0.2%, assembled 0.1% (`make check-vt_share` on the finished databases) | R09 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +3.8 ps, top met; flat on the assembled block +26.9 ps | R10, 75eb4d9 and later |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +0.6 ps, top met; flat +0.6 ps | R10 |
+| Hold buffers | under 8% of cell area | lane 2.83%, exchange 4.11%, top 4.32%, assembled 3.07% (`make check-hold_buffers`) | R10 |
+| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.6%, assembled 2.8% (`make check-vt_share`) | R10 |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
-| Outline | 2:1, west to east | 367.2 x 183.6 um, derived from the measured partition areas (specification 6.6) | R07 |
-| Starting utilisation | 53% per partition | lane 53.1%, exchange 42.2% (missed, see pending) | R07 |
+| Outline | 2:1, west to east, at most 67,418 um2 | 367.2 x 183.6 um (67,417.9 um2), derived from the measured partition areas (specification 6.6) | R07, R10 |
+| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R10 |
 | Channels | at most 12 um | 9.936 and 11.664 um | R07 |
-| Routing layers | partitions M1 to M5, top to M7 | set in the flow; the exchange routed on M1 to M5 with 0 router markers | R07 |
+| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R10 |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 485.4 ps, 76.6 ps and 5.5 ps at SS; 324.4 ps, 61.3 ps and 4.4 ps at FF | R09 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | +68.1 ps at SS, +11.4 ps at FF (`make check-flat_timing`) | R09 |
-| Static IR drop | 3% (1% partition, 2% top) | exchange 0.12%, lane 0.09%, top 5.36% on VDD at the exchange (missed, see pending) | R07, R09 |
-| DRC and LVS | no error beyond a stock block's | exchange: sign-off drc and lvs pass; lane: 110 LVS shorts and DRC markers from its unfinished route; top: see R09 | R07, R09 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 490.8 ps, 83.5 ps and 5.6 ps at SS; 324.4 ps, 62.5 ps and 5.4 ps at FF | R10 |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +70.4 ps at SS, +17.1 ps at FF (`make check-flat_timing`) | R10 |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | exchange met; lane 29 pins over at SS (worst 0.374 ns); top 86 pins (worst 0.412 ns) and one output at 23.15 fF (missed, see pending) | R10 |
+| Clock pin slew at TT | 60 ps | partitions met; top 109.9 ps on two egress flops (missed, see pending) | R10 |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.12%, lane 0.52%, top 2.42% at u_lane2 and u_lane3 (missed, see pending) | R07, R10 |
+| DRC and LVS | no error beyond a stock block's | exchange and lane: sign-off drc and lvs pass; top: lvs passes, drc see R10 | R10 |
+| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R10 |
 
 ## Layout of the repository
 
@@ -166,30 +169,35 @@ RTL, with coverage in CI (99.5% of lines and 99.3% of branches in
 
 The outline is derived from the measured partition areas at 53% and
 channels of at most 12 um (specification 6.6): 367.2 x 183.6 um, with
-lanes 67.392 um wide (53.1%), the exchange 26.352 um wide (42.2%, see
-pending), an 8.64 um west region and a 19.44 um east region (R07).
+lanes 67.392 x 183.6 um (52.7% at the floorplan), the exchange 26.352 x
+144.72 um (52.3%), centred in the row with its rows above and below in the
+centre region, an 8.64 um west region and a 19.44 um east region (R07,
+R10).
 
-The first full pass (R07 to R09) took every level to GDS:
+The closure pass (R10) gave these results:
 
-- `cpe_exchange` is signed off: `SIGNOFF PASS`, 28 checks, with +10.8 ps
-  of setup slack at SS and +8.8 ps of hold slack at FF (R07).
-- `cpe_lane` was routed with a limit of five detailed passes, since its
-  router did not converge, and left 6,751 markers. Its sign-off passed 22
-  checks and failed routing, drc, lvs (110 shorts), slack (-72.8 ps at SS)
-  and electrical (R09). A sparser M5 grid lowered the trial route's
-  overflow from 6,198 to 14 on the same placement, which is the lead for
-  the next pass.
-- `felting_cpe` was placed in fences by column, with the egress alone in
-  the east region (trial overflow 270 against 12,164), given its scripted
-  H-tree and region trees (R08), and routed with a limit of two detailed
-  passes, which left 630 markers (R09). Its sign-off passed 21 checks,
-  met setup with +14.2 ps, and missed routing, drc, lvs (39 shorts), slew,
-  one hold path of 5.5 ps, static drop (5.36% at the exchange against 2%)
-  and levels (the lane's run fails).
-- On the assembled block, flat timing in OpenSTA gives neighbour hold of
-  +11.4 ps at FF, H-tree taps within 5.5 ps, insertion of 485.4 ps and skew
-  of 76.6 ps at the flops, and misses setup inside the lanes. The scan
-  shift simulation flushes all twelve chains of the routed netlists.
+- `cpe_exchange` is signed off again at its new height: `SIGNOFF PASS`, 27
+  checks, with +55.7 ps of setup slack at SS and +9.2 ps of hold slack at
+  FF.
+- `cpe_lane`, with a sparser M5 grid (a strap of each net every 7.2 um)
+  and SLVT on its near-critical paths (3.2% of cells), routed to no marker
+  without a pass limit. Its sign-off passes every check but the slew limit:
+  setup +3.8 ps at SS, hold +0.6 ps at FF, static drop 0.52%, routing, DRC
+  and LVS clean; 29 pins exceed 0.32 ns at SS (worst 0.374 ns).
+- `felting_cpe` was rebuilt with the shorter exchange, a VDD and VSS pair
+  of M8 straps along the partitions' middle, lock-up latches between the
+  region trees and channel repeaters, and routed to no marker without a
+  pass limit. Its sign-off passes setup and hold, routing and LVS, and
+  misses slew (86 pins, worst 0.412 ns), one capacitance limit, the clock
+  pin slew of two egress flops (109.9 ps against 60 ps at TT) and the
+  static drop (2.42% against 2%, from 5.36%).
+- Flat timing of the assembled block meets setup at SS (+26.9 ps) and hold
+  at SS and FF (+0.6 ps), neighbour hold is +17.1 ps at FF, taps lie within
+  5.6 ps, insertion is 490.8 ps and skew 83.5 ps. The scan shift simulation
+  flushes all twelve chains, and CI passes on a fresh clone.
 
-Nothing but the exchange is signed off. Open items stand in
+The top of R10 was built by its stage scripts in order outside make, and
+`make signoff` from a clean checkout has not been run on this pass.
+
+Only the exchange is signed off. Open items stand in
 `signoff/pending`, each with its figure.
