@@ -388,3 +388,17 @@ The findings are answered as follows.
   stay open (``signoff/pending``).
 - Sign-off feeds the top over its whole M9 straps, not at the feed points
   of specification 8.
+
+8 Hand-off views
+================
+
+``make handoff HANDOFF_DEPS= THREADS=2`` wrote the 31 views of the three
+levels and the assembled GDS from the final databases of this pass into
+``build/handoff/`` in about eight minutes:
+
+.. code-block:: text
+
+   handoff: 31 views in build/handoff
+
+The release run (``make signoff`` and ``make handoff`` from a clean
+checkout) has not been made.
