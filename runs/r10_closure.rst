@@ -402,3 +402,32 @@ levels and the assembled GDS from the final databases of this pass into
 
 The release run (``make signoff`` and ``make handoff`` from a clean
 checkout) has not been made.
+
+9 Top DRC and verdict
+=====================
+
+The top's run ended as follows:
+
+.. code-block:: text
+
+   OPEN  drc     fail rule/M4.W.3: 1222 of 'M4 vertical width may not be an
+                 even integer multiple of its minimum width' at (88.31,
+                 91.82) in felting_cpe, (88.09, 91.82) ... stock blocks have
+                 none
+                 note: the deck ran on 141 of the die's 703 windows
+   OPEN  levels  fail cpe_lane: no run of its own has judged this GDS
+   figures: die_area_um2=67418 cell_area_um2=2444 power_mw=15.561
+   setup_slack_ns=0.065975 hold_slack_ns=0.001835
+   SIGNOFF FAIL felting_cpe (not signed off): 21 passed; failed: routing,
+   lvs, slack, clocks; open: ir, drc, electrical, levels
+
+Routing, LVS and slack failed only on their stale pending rows. The
+M4.W.3 markers stand at the lanes' mid-height over their SRAMs, 2.1 to
+2.3 um inside ``u_lane1``, where the SRAMs meet and where the lane's new
+0.216 um M5 straps drop onto the SRAMs' M4 supply pins. The via pads of
+those drops are the likely cause, which is reasoned from the places and
+not yet shown. The lane's own deck ran on 36 of its 133 windows and did
+not meet them, so the lane's DRC pass does not cover its SRAM seam. The
+next lane pass should keep the drops onto the SRAM pins to a pad height
+that the rule allows, and draw the lane's windows over the SRAMs. The
+die-area goal (67,418 um2) passed.
