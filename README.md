@@ -19,9 +19,9 @@ partitions are grey, the top's M6 wires green and its M7 wires orange. The
 M7 wires in the east region serve the egress decode.
 
 **The design is not signed off.** The exchange partition is signed off.
-The lane passes every sign-off check but its slew limit, and the top misses
-slew, one clock pin slew and its static drop share (see Status and
-`signoff/pending`).
+The lane passes its own sign-off checks but its slew limit, and the top
+misses slew, one clock pin slew, its static drop share and DRC at the
+lanes' SRAM seam (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ made it.
 | Slew and capacitance | 0.32 ns, Liberty's capacitance | exchange met; lane 29 pins over at SS (worst 0.374 ns); top 86 pins (worst 0.412 ns) and one output at 23.15 fF (missed, see pending) | R10 |
 | Clock pin slew at TT | 60 ps | partitions met; top 109.9 ps on two egress flops (missed, see pending) | R10 |
 | Static IR drop | 3% (1% partition, 2% top) | exchange 0.12%, lane 0.52%, top 2.42% at u_lane2 and u_lane3 (missed, see pending) | R07, R10 |
-| DRC and LVS | no error beyond a stock block's | exchange and lane: sign-off drc and lvs pass; top: lvs passes, drc see R10 | R10 |
+| DRC and LVS | no error beyond a stock block's | exchange: drc and lvs pass; lane: lvs passes, drc passes on its 36 windows drawn, but the top's deck found 1,222 M4.W.3 markers at the lanes' SRAM seam (missed, see pending); top: lvs passes | R10 |
 | Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R10 |
 
 ## Layout of the repository
@@ -190,7 +190,9 @@ The closure pass (R10) gave these results:
   pass limit. Its sign-off passes setup and hold, routing and LVS, and
   misses slew (86 pins, worst 0.412 ns), one capacitance limit, the clock
   pin slew of two egress flops (109.9 ps against 60 ps at TT) and the
-  static drop (2.42% against 2%, from 5.36%).
+  static drop (2.42% against 2%, from 5.36%). Its DRC deck found 1,222
+  M4.W.3 markers at the lanes' SRAM seam, where the lanes' wider M5 straps
+  drop onto the SRAM supply pins.
 - Flat timing of the assembled block meets setup at SS (+26.9 ps) and hold
   at SS and FF (+0.6 ps), neighbour hold is +17.1 ps at FF, taps lie within
   5.6 ps, insertion is 490.8 ps and skew 83.5 ps. The scan shift simulation
