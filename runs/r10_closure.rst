@@ -424,9 +424,11 @@ The top's run ended as follows:
 Routing, LVS and slack failed only on their stale pending rows. The
 M4.W.3 markers stand at the lanes' mid-height over their SRAMs, 2.1 to
 2.3 um inside ``u_lane1``, where the SRAMs meet and where the lane's new
-0.216 um M5 straps drop onto the SRAMs' M4 supply pins. The via pads of
-those drops are the likely cause, which is reasoned from the places and
-not yet shown. The lane's own deck ran on 36 of its 133 windows and did
+0.216 um M5 straps drop onto the SRAMs' M4 supply pins. A query of the
+lane's final database shows the cause: the via arrays of those drops
+(``via4_5_216_96_2_1_250_58``) have M4 pads 0.216 x 0.096 um, four minimum
+widths high, at x 2.124 to 2.34 um and y 91.656 to 91.872 um of the lane,
+which is 88.09 to 88.31 um in the top, the markers' places. The lane's own deck ran on 36 of its 133 windows and did
 not meet them, so the lane's DRC pass does not cover its SRAM seam. The
 next lane pass should keep the drops onto the SRAM pins to a pad height
 that the rule allows, and draw the lane's windows over the SRAMs. The
