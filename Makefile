@@ -171,14 +171,42 @@ clean:
 # Sign-off of every level
 # ------------------------------------------------------------------
 
-# Every level is rebuilt to GDS from the checkout, partitions first, and
-# signed off with its figures written to runs/signoff.csv. The own
-# checks run on the result. A level that fails sign-off does not stop
-# the others, and the target fails if any of them did.
-.PHONY: signoff
-signoff: finish-all
-	@status=0; for level in $(LEVELS); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
+# Every level is rebuilt to GDS from the checkout and signed off with
+# its figures written to runs/signoff.csv, and the own checks run on the
+# result. The two partitions are built side by side; the top starts when
+# both are finished, beside the lane's sign-off, and is signed off after
+# the partitions, whose runs its levels and power checks read. Each
+# level has its own thread count, which the stage stamps leave out. A
+# level that fails sign-off does not stop the others, and the target
+# fails if any of them did.
+THREADS_cpe_lane          ?= 8
+THREADS_cpe_exchange      ?= 4
+THREADS_felting_cpe       ?= 11
+SIGNOFF_JOBS_cpe_lane     ?= 4
+SIGNOFF_JOBS_cpe_exchange ?= 3
+SIGNOFF_JOBS_felting_cpe  ?= 12
+
+.PHONY: signoff $(addprefix level-finish-,$(LEVELS)) $(addprefix level-signoff-,$(LEVELS))
+
+$(addprefix level-finish-,$(LEVELS)): level-finish-%:
+	@$(MAKE) --no-print-directory finish LEVEL=$* THREADS=$(THREADS_$*)
+
+level-finish-felting_cpe: level-finish-cpe_lane level-finish-cpe_exchange
+
+# The verdict's exit status is kept in build/signoff/LEVEL.status.
+$(addprefix level-signoff-,$(LEVELS)): level-signoff-%: level-finish-%
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$*.status
+	@signoff run -j $(SIGNOFF_JOBS_$*) signoff/$*.toml --record --out build/signoff/$*; \
+	  echo $$? > build/signoff/$*.status
+
+level-signoff-felting_cpe: level-signoff-cpe_lane level-signoff-cpe_exchange
+
+signoff:
+	@$(MAKE) --no-print-directory -j 3 level-signoff-felting_cpe; \
+	status=$$?; for level in $(LEVELS); do \
+	  if [ "$$(cat build/signoff/$$level.status 2>/dev/null)" != 0 ]; then \
+	    echo "signoff: $$level did not pass"; status=1; fi; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

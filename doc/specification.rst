@@ -556,6 +556,15 @@ the region trees use BUFx12_ASAP7_75t_L, the cell of the partition trees, and
 each region tree is padded at its root to the 260 ps target (8 padding
 buffers in R08).
 
+The east region is 19.44 um wide and 183.6 um tall, and the egress flops
+stand in a column along its east edge. The tree builder's sink clusters
+there do not keep to a diameter: in R10 it put two flops at y 10 to 14 um
+on a leaf buffer at y 135 um, 125 um away, and their clock slew was
+109.9 ps at TT against 60 ps. After the region trees are built, a clock
+pin more than 40 um from its leaf buffer therefore moves to the nearest
+leaf buffer of the same tree, and the flow fails if none is within 40 um.
+The moves are listed in ``reports/cts_rehomed.txt``.
+
 The tree's nets carry a rule of 0.16 um width on M6 and M7 with 0.064 um
 spacing, twice the 0.032 um minimum. At 0.38 ohm a square, a wire of
 0.16 um has 2.4 ohm/um against 11.9 ohm/um at the minimum width, so the trunk
@@ -702,6 +711,16 @@ third of that, and the trial route after placement overflowed by 363 in
 place of 6,198 (R10). The exchange keeps its grid of the first pass, a
 strap of each net every 2.16 um, because it routed without a marker.
 
+The SRAMs' M4 supply pins are 0.096 um high, four times the M4 minimum
+width. A drop that covers the pin's height has an M4 pad of that height,
+and the kit's deck forbids an M4 vertical width that is an even multiple of
+the minimum width (M4.W.3). Such pads under the lane's 0.216 um straps gave
+the top's run 1,222 markers at the lanes' SRAM seam (R10). Each lane drop
+onto an SRAM pin is therefore one 0.216 x 0.024 um cut bar whose M4 pad is
+the bar itself, the via that the straps' stacks down to the rails use
+(``pdn_after`` in the lane's grid script). The exchange's drops under its
+0.12 um straps already have 0.024 um pads.
+
 8.2 Top grid
 ------------
 
@@ -713,10 +732,18 @@ through two stacks of four cuts a strap (5.36% at the exchange, R09). The
 top now has a VDD and VSS pair of 0.8 um M8 straps every 10.8 um, one pair
 straddling the mid-height line 0.65 um either side of it. A lane strap
 then carries 2.8 mA from stacks at most 0.65 um away, and a distributed
-load sits at most 5.4 um from a feed. The via stacks from M8 to the
-partition straps keep two by two cuts, so that their pads on M6 and M7
-leave the tracks of the buses that cross the partitions. The top's own
-regions and channels have the lane's M5 pitch.
+load sits at most 5.4 um from a feed. With that, sign-off's current map
+put 1.78 mA down the stack beside the middle of ``u_lane2``, and 12.5 mV of
+its 16.9 mV drop (2.42%) across the stack's cuts: two by two cuts on V5,
+V6 and V7 of 11.8, 8.2 and 8.2 ohm, 7.05 ohm in all (R10). The stacks from
+M8 to the partition straps now have three columns, all that a 0.216 um
+strap holds at the 0.078 um cut pitch, and four rows, 2.35 ohm, which
+takes the reasoned drop to about 8.6 mV, 1.2%. The exchange's 0.12 um
+straps hold one column, so its stacks have four cuts a layer as before.
+Their M6 pads are 0.27 um high, about four M6 tracks where the two by two
+pads took two, and M6 was 15.5% used at the top's global route (R10). The
+top's own regions and channels keep two by two stacks and the lane's M5
+pitch.
 
 9 Timing
 ========

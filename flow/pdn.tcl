@@ -29,6 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$level/pdn.tcl
 pdngen
 
+# A level's grid file may define pdn_after, which edits what pdngen
+# made before the grid is checked.
+if {[llength [info procs pdn_after]]} {
+  pdn_after [ord::get_db_block]
+}
+
 # ------------------------------------------------------------------
 # Checks and save
 # ------------------------------------------------------------------

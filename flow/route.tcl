@@ -37,6 +37,15 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set least_setup_slack -30.0
 set legalise_options  {}
 
+# Slew and capacitance are repaired on global route parasitics, which
+# read lower than the extracted wires: after detailed routing the lane
+# had 29 pins up to 17% over the 0.32 ns slew limit, and the top 86 up
+# to 29% over, on long decode nets, with one output 0.5% over its
+# capacitance limit (R10). Repair therefore aims below the limits by
+# these margins, in percent; a level may set its own.
+set slew_margin 20
+set cap_margin  20
+
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -75,7 +84,7 @@ estimate_parasitics -global_routing
 set grt_setup [sta::worst_slack -max -scene slow]
 set grt_hold  [sta::worst_slack -min -scene fast]
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 global_route -start_incremental
 detailed_placement {*}$legalise_options

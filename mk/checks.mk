@@ -81,6 +81,10 @@ check-flat_timing-%:
 # Every check
 # ------------------------------------------------------------------
 
+# The checks run side by side, CHECK_JOBS at a time, and every one runs
+# even when another has failed.
+CHECK_JOBS ?= 4
+CHECK_NAMES := four_state scan_shift vt_share hold_buffers utilisation latency flat_timing
+
 checks:
-	@status=0; for check in four_state scan_shift vt_share hold_buffers utilisation latency flat_timing; do \
-	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix check-,$(CHECK_NAMES))

@@ -136,6 +136,71 @@ dict for {region net} $region_nets {
 set region_options [lsearch -all -inline -not -exact $tree_options -repair_clock_nets]
 puts "cts: region trees on [join $tree_nets " "]"
 clock_tree_synthesis {*}$region_options -clk_nets [join $tree_nets " "]
+
+# ------------------------------------------------------------------
+# Sinks far from their leaf buffer
+# ------------------------------------------------------------------
+
+# The egress flops stand in a column along the east edge, 7 um wide
+# and 160 um tall, and the tree builder put two of them at y 10 to 14 um
+# on a leaf buffer at y 135 um, 125 um away: their clock slew was
+# 109.9 ps at TT against 60 ps (R10). A clock pin more than
+# leaf_reach_um from its leaf buffer moves to the nearest leaf buffer of
+# the same tree (same root net suffix and level), which keeps its
+# latency within one leaf wire of its neighbours'.
+set leaf_reach_um 40.0
+proc manhattan_um {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaves $root [list $net [pin_location $iterm]]
+    }
+  }
+}
+set rehome_report [open $build/reports/cts_rehomed.txt w]
+set rehomed 0
+dict for {root entries} $leaves {
+  foreach entry $entries {
+    lassign $entry net driver_at
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink_at [pin_location $iterm]
+      set reach [manhattan_um $sink_at $driver_at]
+      if {$reach <= $leaf_reach_um} {
+        continue
+      }
+      set best_net ""
+      set best_reach $reach
+      foreach other $entries {
+        lassign $other other_net other_at
+        set distance [manhattan_um $sink_at $other_at]
+        if {$distance < $best_reach} {
+          set best_net   $other_net
+          set best_reach $distance
+        }
+      }
+      if {$best_net eq "" || $best_reach > $leaf_reach_um} {
+        error "cts: [[$iterm getInst] getName] is [format %.1f $reach] um from its leaf buffer and no leaf of $root is within $leaf_reach_um um"
+      }
+      $iterm disconnect
+      $iterm connect $best_net
+      puts $rehome_report [format "%s from %s (%.1f um) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$net getName] $reach [$best_net getName] $best_reach]
+      incr rehomed
+    }
+  }
+}
+close $rehome_report
+puts "cts: $rehomed clock pins moved to a nearer leaf buffer"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

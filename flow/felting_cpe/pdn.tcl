@@ -44,7 +44,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each partition has its supply pins on M5 straps. Via stacks from the
 # M8 straps drop onto them, and the partition grid adds no straps.
+# Sign-off's current map of R10 put 1.78 mA down the stack beside
+# u_lane2's middle, and 12.5 mV of that lane's 16.9 mV drop across its
+# V5 to V7 cuts (2 x 2 cuts of 11.8, 8.2 and 8.2 ohm: 7.05 ohm). Three
+# columns, all that the 0.216 um strap holds at the 0.078 um cut pitch,
+# and four rows take the stack to 2.35 ohm. Its M6 pad is then 0.27 um
+# high across the M8 strap, about four M6 tracks, where the two by two
+# stack took two; M6 was 15.5% used at the top's global route (R10).
 define_pdn_grid -name partitions -macro -cells {cpe_lane cpe_exchange} \
   -voltage_domains CORE -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} \
-  -max_rows 2 -max_columns 2
+  -max_rows 4 -max_columns 3

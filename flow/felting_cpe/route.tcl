@@ -18,3 +18,8 @@ set legalise_options {-max_displacement {40 30}}
 
 # The top is routed to the router's own end. With a limit of two passes
 # it had left 449 violations (R10).
+
+# The top's slew misses after detailed routing reached 29% over the
+# limit on decode nets that run 110 um along the east region (R10), so
+# its repair aims 30% below the limit.
+set slew_margin 30
