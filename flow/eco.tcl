@@ -96,7 +96,7 @@ if {$needed} {
   close $channel
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [regexp {^hold\d+$} $name]} {
+    if {$inst eq "NULL" || [regexp {^hold\d+$} $name] || [vt_swap_clock_cell $inst]} {
       continue
     }
     set twin [vt_swap_twin [[$inst getMaster] getName]]
@@ -123,7 +123,8 @@ if {$needed} {
   }
   foreach inst_name [dict keys $hold_cells] {
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} slower]} {
+    if {$inst eq "NULL" || [vt_swap_clock_cell $inst]
+        || ![regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} slower]} {
       continue
     }
     set faster [[$inst getMaster] getName]

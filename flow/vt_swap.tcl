@@ -13,8 +13,13 @@
 #
 # Cells that exist for hold (the kit's HB delay cells and the hold
 # buffers that repair names hold*) keep their flavour, since SLVT would
-# take away the delay that they were put there for. Clock tree cells
-# are not on data paths and are never reached.
+# take away the delay that they were put there for. Clock cells (tree
+# buffers and clock gates) keep theirs too: a path's pins include its
+# propagated clock path, and in R10 the swap gave four H-tree buffers of
+# the top's west branches and 19 lane tree buffers SLVT, which moves
+# their branches' latency away from the balance that the trees were
+# built for. At the top's global route such a swap on a net with the
+# tree's non-default rule then stopped repair with EST-0104.
 #
 # The swap stops at a share of all standard cells (max_share), below
 # the specification's cap of 25% at every level, so that the last word
@@ -25,6 +30,24 @@ proc vt_swap_twin {master_name} {
     return ""
   }
   return $twin
+}
+
+# 1 if the instance drives a clock net.
+proc vt_swap_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc vt_swap_counts {} {
@@ -84,7 +107,8 @@ proc vt_swap_paths {scene margin_ps max_share {rounds 4}} {
           continue
         }
         set master_name [[$inst getMaster] getName]
-        if {[string match HB* $master_name] || [regexp {^hold\d+$} $inst_name]} {
+        if {[string match HB* $master_name] || [regexp {^hold\d+$} $inst_name]
+            || [vt_swap_clock_cell $inst]} {
           continue
         }
         set twin [vt_swap_twin $master_name]
