@@ -179,12 +179,12 @@ clean:
 # level has its own thread count, which the stage stamps leave out. A
 # level that fails sign-off does not stop the others, and the target
 # fails if any of them did.
-THREADS_cpe_lane          ?= 8
-THREADS_cpe_exchange      ?= 4
+THREADS_cpe_lane          ?= 12
+THREADS_cpe_exchange      ?= 3
 THREADS_felting_cpe       ?= 11
 SIGNOFF_JOBS_cpe_lane     ?= 4
 SIGNOFF_JOBS_cpe_exchange ?= 3
-SIGNOFF_JOBS_felting_cpe  ?= 12
+SIGNOFF_JOBS_felting_cpe  ?= 14
 
 .PHONY: signoff $(addprefix level-finish-,$(LEVELS)) $(addprefix level-signoff-,$(LEVELS))
 

@@ -46,6 +46,11 @@ set legalise_options  {}
 set slew_margin 20
 set cap_margin  20
 
+# Setup margins in ps below which the cells of a path get their SLVT
+# twins, before the hold repair and after the second setup repair. An
+# empty list leaves the swap out.
+set swap_margins {40.0 20.0}
+
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -96,7 +101,9 @@ global_route -end_incremental -congestion_report_file $build/reports/route_conge
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 source flow/vt_swap.tcl
-vt_swap_paths slow 40.0 0.15
+if {[llength $swap_margins] == 2} {
+  vt_swap_paths slow [lindex $swap_margins 0] 0.15
+}
 set_dont_use   [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
@@ -112,7 +119,9 @@ global_route -end_incremental -congestion_report_file $build/reports/route_conge
 # first repair had met it, so setup is repaired once more on them.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-vt_swap_paths slow 20.0 0.15
+if {[llength $swap_margins] == 2} {
+  vt_swap_paths slow [lindex $swap_margins 1] 0.15
+}
 
 global_route -start_incremental
 detailed_placement {*}$legalise_options

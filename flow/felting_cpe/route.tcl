@@ -23,3 +23,11 @@ set legalise_options {-max_displacement {40 30}}
 # limit on decode nets that run 110 um along the east region (R10), so
 # its repair aims 30% below the limit.
 set slew_margin 30
+
+# No SLVT swap at global route. At the top, any swap there (20 cells on
+# two paths, no clock cell) made the hold repair after it stop with
+# EST-0104, "inconsistent parasitics state", whether the swap came
+# before or after the setup repair and with or without an incremental
+# global route around it (R11 trials). The top had +53.2 ps of setup at
+# this point in R10, and its tree stage and ECO stage still swap.
+set swap_margins {}

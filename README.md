@@ -103,7 +103,7 @@ make signoff                        # every level to GDS, sign-off and own check
 Stages are redone when the content of their inputs changes. `THREADS` sets
 the thread count (default 8). The stamps leave it out, but a run repeats
 exactly only at the same count, so `make signoff` pins one for each level
-(`THREADS_cpe_lane` 8, `THREADS_cpe_exchange` 4, `THREADS_felting_cpe` 11).
+(`THREADS_cpe_lane` 12, `THREADS_cpe_exchange` 3, `THREADS_felting_cpe` 11).
 It builds the two partitions side by side, starts the top when both are
 finished, signs the top off after the partitions, and then runs the own
 checks four at a time. `build/` can be a link to a cache folder.
