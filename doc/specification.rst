@@ -804,6 +804,14 @@ SLVT cells are at most 25% of the cells at each level and in the whole
 block. LVT is the first choice, and SLVT is used only where the value-file
 loop needs it. Hold buffers must stay under 8% of the cell area.
 
+The flow gives SLVT by path (``flow/vt_swap.tcl``): at the tree stage to
+the cells of each setup path under 60 ps of slack, at global route under
+40 and 20 ps, and in the ECO stage on extracted wires. Hold buffers, the
+kit's delay cells and every cell that drives a clock net keep their
+flavour, so that the trees keep the latency they were balanced for. The
+top leaves out the swap at global route, where it stopped the hold repair
+after it (R11).
+
 9.4 Partition port budgets
 --------------------------
 
