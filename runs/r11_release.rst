@@ -158,3 +158,85 @@ held back, had no overflow, and M6 was 15.48% used (15.47% in R10).
 Each row of R10's ``signoff/pending`` had a fix in this pass, and a row
 under which nothing fails makes its check fail, so the list was emptied
 before the run (3e47a58).
+
+3 Partitions
+============
+
+Both partitions were rebuilt from synthesis in the clean checkout. The
+exchange's results equal R10's to the last figure (the new slew margin
+found nothing to buffer there), and it was signed off again:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpe_exchange: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   setup +55.7 ps at SS, hold +9.2 ps at FF, static drop 0.09%
+
+The lane's tree stage swapped 771 cells to SLVT (no clock cell) and ended
+at setup -3.5 ps and hold +7.9 ps on placement parasitics. Repair at
+global route found 24 slew violations against the 20% margin and buffered
+17 nets; the swap at 40 ps gave 120 more cells SLVT (3.0% of cells). The
+router converged to no marker in 21 passes without a limit (route stage
+6,938 s on 12 threads; the passes fell from 17,278 to 6,566, 1,352, 511,
+270 and then to single figures). The ECO stage read the lane's own
+extraction at setup -31.1 ps, swapped 66 cells, and left it at +4.3 ps,
+with 3 slew violations taken to 0. Sign-off:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 36 of the die's 133 windows; --seed draws others
+   SIGNOFF PASS cpe_lane: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   setup +7.5 ps at SS, hold +6.0 ps at FF, static drop 0.46%,
+   17.71 mW, 30,065 cells, 3,796.1 um2 of cells
+
+4 Top
+=====
+
+The top was placed, built and routed on the partitions' routed views. Its
+trial route after placement overflowed by 104. The tree stage added the 4
+lock-up latches and 556 channel repeaters of R10, moved the same two
+egress clock pins as the trial, and swapped 35 cells to SLVT:
+
+.. code-block:: text
+
+   tap arrival spread, slow           12.3 ps
+   insertion mean/min/max, slow       504.5 / 460.5 / 536.0 ps
+   setup WNS after repair, slow       30.8 ps
+   hold WNS after repair, fast        9.1 ps
+
+Repair at global route found 290 slew violations against the 30% margin
+and inserted 548 buffers in 261 nets, and left setup at +11.8 ps at SS and
+hold at +5.1 ps at FF. Global route had no overflow, and the router ended
+with no marker in 2,815 s on 11 threads. The ECO stage found setup -1.2 ps
+and 34 slew violations on its own extraction, swapped 6 cells, and left
+32.
+
+5 Top sign-off, cut off
+=======================
+
+The machine running R11 was shut down while the top's sign-off was
+still running, and its build folder did not survive. What the top's
+sign-off had reported by then:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, crossings, grid,
+         equiv, parasitics, corners, macros, rtl, bench, exceptions,
+         clocks, constrained, sdc, gatesim, coverage, routing, power
+   FAIL  electrical   32 pins over 0.32 ns at SS, worst 0.4597 ns at
+                      _17613_/B (net _07634_, an OR3x1 at x 353.4,
+                      y 69.4 um driving NOR2 gates at y 36 and 116 um);
+                      1 pin at TT, 0.332 ns
+   FAIL  slack        output setup, func, SS: -6.59 ps from
+                      u_lane0/scan_out[0] to the port scan_out[0], 300 um
+                      through 3 channel repeaters; the lane view gives
+                      476 ps from clock to scan_out
+
+Not seen before the stop: the top's ir, drc, lvs, mutants, levels and
+goals items, its verdict, and every own check (``make checks``) and the
+hand-off views. R11's ``runs/signoff.csv`` rows were lost with the
+folder. The run is rebuilt from the checkout as R12.
