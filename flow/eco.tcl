@@ -60,6 +60,20 @@ lassign [timing_figures] before_setup before_hold before_hold_slow before_slew b
 # little from the flow's. An ECO is made only where one of them is short.
 set setup_margin 5.0
 set hold_margin  4.0
+
+# A level may allow the ECO to add and resize cells and reroute their
+# nets, and may set its own margins. The router then reworks the whole
+# block: on the lane its first pass left 2,650 violations and it stood
+# at 24 for passes of eight to ten minutes on one thread (R10), so no
+# partition allows it. Repair of slew and capacitance aims below the
+# limits by these percentages.
+set eco_reroute     0
+set eco_slew_margin 0
+set eco_cap_margin  0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
 set needed [expr {$before_setup < $setup_margin || $before_hold < $hold_margin ||
                   $before_hold_slow < $hold_margin || $before_slew > 0 || $before_cap > 0}]
 
@@ -141,15 +155,6 @@ if {$needed} {
                     $swap_hold_slow < $hold_margin || $swap_slew > 0 || $swap_cap > 0}]
 }
 
-# A level may allow the ECO to add and resize cells and reroute their
-# nets. The router then reworks the whole block: on the lane its first
-# pass left 2,650 violations and it stood at 24 for passes of eight to
-# ten minutes on one thread (R10), so no level allows it by default.
-set eco_reroute 0
-if {[file exists flow/$level/eco.tcl]} {
-  source flow/$level/eco.tcl
-}
-
 if {$needed && $eco_reroute} {
 
   # ----------------------------------------------------------------
@@ -167,7 +172,7 @@ if {$needed && $eco_reroute} {
   # Repair
   # ----------------------------------------------------------------
 
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   vt_swap_paths slow $setup_margin 0.15
 
