@@ -174,6 +174,33 @@ produce the figure.
      - 0
      - 0
      - 3,806
+   * - R12
+     - cpe_exchange
+     - GDS, sign-off
+     - +55.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 574
+   * - R12
+     - cpe_lane
+     - GDS, sign-off
+     - +7.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,796
+   * - R12
+     - felting_cpe
+     - GDS, ECO, sign-off
+     - +23.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 2,525
 
 The records of the runs that decided something are:
 
@@ -187,6 +214,8 @@ The records of the runs that decided something are:
 - R08 Top by fences, H-tree and region trees (``r08_top_fences_clock.rst``)
 - R09 First full pass: routing, GDS, sign-off (``r09_first_full_pass.rst``)
 - R10 Closure pass: lane grid, SLVT by path, shorter exchange (``r10_closure.rst``)
+- R11 Release run cut off by a machine shutdown (``r11_release.rst``)
+- R12 Release run: every level rebuilt and signed off (``r12_release.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.

@@ -13,28 +13,28 @@ cpe_exchange,synth_cells,3537
 cpe_exchange,timed_endpoints,3352
 cpe_exchange,wire_length_um,29643.2
 cpe_lane,bench_pass_cycles,304
-cpe_lane,cell_area_um2,3805.8
+cpe_lane,cell_area_um2,3796.14
 cpe_lane,core_area_um2,12178.6
 cpe_lane,die_area_um2,12373.2
 cpe_lane,excepted_endpoints,0
 cpe_lane,exceptions,4
-cpe_lane,hold_slack_ns,0.000607
+cpe_lane,hold_slack_ns,0.005991
 cpe_lane,period_ns,1.176
-cpe_lane,power_mw,17.7427
-cpe_lane,setup_slack_ns,0.003781
+cpe_lane,power_mw,17.7139
+cpe_lane,setup_slack_ns,0.007451
 cpe_lane,synth_cells,29442
 cpe_lane,timed_endpoints,10472
-cpe_lane,wire_length_um,329704
+cpe_lane,wire_length_um,329875
 felting_cpe,bench_pass_cycles,304
-felting_cpe,cell_area_um2,2444
+felting_cpe,cell_area_um2,2525.37
 felting_cpe,core_area_um2,67259.3
 felting_cpe,die_area_um2,67417.9
 felting_cpe,excepted_endpoints,0
 felting_cpe,exceptions,4
-felting_cpe,hold_slack_ns,0.001835
+felting_cpe,hold_slack_ns,0.003987
 felting_cpe,period_ns,1.176
-felting_cpe,power_mw,15.5615
-felting_cpe,setup_slack_ns,0.065975
+felting_cpe,power_mw,86.4357
+felting_cpe,setup_slack_ns,0.023918
 felting_cpe,synth_cells,15158
 felting_cpe,timed_endpoints,11096
-felting_cpe,wire_length_um,285787
+felting_cpe,wire_length_um,294978

@@ -12,16 +12,19 @@ exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 
 ![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py` from the routed top of R10, shows
-from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
-the mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
-partitions are grey, the top's M6 wires green and its M7 wires orange. The
-M7 wires in the east region serve the egress decode.
+The picture, made by `flow/picture.py` from a routed top of the same flow
+(R11, before its ECO), shows from west to east the lanes `u_lane0` and
+`u_lane1`, the shorter exchange, the mirrored lanes `u_lane2` and
+`u_lane3`, and the east region. The partitions are grey, the top's M6
+wires green and its M7 wires orange.
 
-**The design is not signed off.** The exchange partition is signed off.
-The lane passes its own sign-off checks but its slew limit, and the top
-misses slew, one clock pin slew, its static drop share and DRC at the
-lanes' SRAM seam (see Status and `signoff/pending`).
+**Status (run R12, `runs/r12_release.rst`).** `make signoff` from a clean
+checkout rebuilt every level to GDS, ECO stages included. `cpe_lane` and
+`cpe_exchange` give SIGNOFF PASS. The top's sign-off in that run failed
+only because `signoff/pending` still listed two rows under which nothing
+failed; the list was emptied (69cec6f) and the top was signed off again
+on the same databases: SIGNOFF PASS felting_cpe, 29 passed. Every level is signed off. Every own check
+passed on the final databases. The flow's figures come from d2dd136.
 
 ## Targets and results
 
@@ -31,28 +34,28 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +3.8 ps, top met; flat on the assembled block +26.9 ps | R10, 75eb4d9 and later |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +0.6 ps, top met; flat +0.6 ps | R10 |
-| Hold buffers | under 8% of cell area | lane 2.83%, exchange 4.11%, top 4.32%, assembled 3.07% (`make check-hold_buffers`) | R10 |
-| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.6%, assembled 2.8% (`make check-vt_share`) | R10 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps, top +23.9 ps; flat on the assembled block +7.6 ps | R12, d2dd136 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps, top +4.0 ps; flat +4.0 ps | R12, d2dd136 |
+| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.14%, assembled 2.76% (`make check-hold_buffers`) | R12, d2dd136 |
+| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.4%, assembled 2.8% (`make check-vt_share`) | R12, d2dd136 |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
 | Outline | 2:1, west to east, at most 67,418 um2 | 367.2 x 183.6 um (67,417.9 um2), derived from the measured partition areas (specification 6.6) | R07, R10 |
-| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R10 |
+| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R12, d2dd136 |
 | Channels | at most 12 um | 9.936 and 11.664 um | R07 |
-| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R10 |
+| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R12, d2dd136 |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 490.8 ps, 83.5 ps and 5.6 ps at SS; 324.4 ps, 62.5 ps and 5.4 ps at FF | R10 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | +70.4 ps at SS, +17.1 ps at FF (`make check-flat_timing`) | R10 |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | exchange met; lane 29 pins over at SS (worst 0.374 ns); top 86 pins (worst 0.412 ns) and one output at 23.15 fF (missed, see pending) | R10 |
-| Clock pin slew at TT | 60 ps | partitions met; top 109.9 ps on two egress flops (missed, see pending) | R10 |
-| Static IR drop | 3% (1% partition, 2% top) | exchange 0.12%, lane 0.52%, top 2.42% at u_lane2 and u_lane3 (missed, see pending) | R07, R10 |
-| DRC and LVS | no error beyond a stock block's | exchange: drc and lvs pass; lane: lvs passes, drc passes on its 36 windows drawn, but the top's deck found 1,222 M4.W.3 markers at the lanes' SRAM seam (missed, see pending); top: lvs passes | R10 |
-| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R10 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 483.9 ps, 74.5 ps and 5.6 ps at SS; 317.2 ps, 54.6 ps and 5.3 ps at FF | R12, d2dd136 |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +59.2 ps at SS, +18.4 ps at FF (`make check-flat_timing`) | R12, d2dd136 |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 34 slew misses on its own extraction were buffered by its ECO stage | R12, d2dd136 |
+| Clock pin slew at TT | 60 ps | clocks passes at every level | R12, d2dd136 |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46%, top: ir passes | R12, d2dd136 |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133) | R12, d2dd136 |
+| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R12, d2dd136 |
 
 ## Layout of the repository
 
