@@ -681,10 +681,12 @@ fakeram_256x64                  2.5 mW each, 5 mW for the two
 =============================== ===============================================
 
 The limit is shared because the drops of the two levels add. At a 50 um
-pitch the outline holds seven columns and three rows of feed points a rail
-(estimate). Sign-off feeds the top over its whole M9 straps, not yet at
-these feed points, so its drop figures are lower than the feed points
-would give (signoff/pending).
+pitch the outline holds seven columns and three rows of feed points a rail.
+The VDD and VSS pads alternate along each row, 25 um apart, with the middle
+pair either side of the die's centre line and the rows at y = 41.8, 91.8
+and 141.8 um. A pad covers one or two M9 straps of its rail, and sign-off
+feeds each of them at three points 7.2 um apart under the pad
+(``signoff/felting_cpe.feed.toml``, written by ``scripts/feed_points.py``).
 
 8.1 Partition grid
 ------------------

@@ -3,7 +3,7 @@
 # Sign-off configuration of the assembled block
 # ------------------------------------------------------------------
 
-include  = "signoff/felting_cpe.limits.toml"
+include  = ["signoff/felting_cpe.limits.toml", "signoff/felting_cpe.feed.toml"]
 design   = "designs/felting_cpe.json"
 patience = 4
 
