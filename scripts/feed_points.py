@@ -21,7 +21,7 @@ PAD_SIZE = 16.0
 RAIL_PITCH = 50.0
 COLUMNS = 7
 ROWS = 3
-POINT_STEP = 7.2
+POINT_STEP = 1.6
 
 
 def strap_centres(first):
@@ -55,8 +55,12 @@ def feed_points():
             if not under:
                 raise SystemExit(f"feed_points: no {net} strap under the pad at "
                                  f"({pad_x:.1f}, {pad_y:.1f})")
+            # Sign-off feeds a square of the strap's width at each point,
+            # so points at that pitch cover the strap's length under the pad.
+            count = int(PAD_SIZE / POINT_STEP)
             for x in under:
-                for offset in (-POINT_STEP, 0.0, POINT_STEP):
+                for index in range(count):
+                    offset = (index - (count - 1) / 2) * POINT_STEP
                     points[net].append((x, round(pad_y + offset, 3)))
     return points
 
@@ -73,8 +77,8 @@ def main():
         "# Supply feed points of the top, generated",
         "# " + "-" * 66,
         "",
-        "# Written by scripts/feed_points.py. Each point lies on an M9 strap",
-        "# under a 16 um pad of its rail.",
+        "# Written by scripts/feed_points.py. The points lie on the M9 straps",
+        "# under each 16 um pad of a rail, and cover their length under it.",
         "",
         "[power]",
     ]
