@@ -13,11 +13,11 @@ it, four lane partitions and the exchange stand in one row, with the top
 logic in the channels between them and in a west and an east region. The
 chip sees one block with one clock pin and one supply mesh.
 
-Figures in this document come from the routed top of R09 and from the flat
-timing run of 21 December 2026 (working tree of commit 81c97cf), which read
-the sign-off netlists and parasitics of R09. The block is not signed off
-(README, Status), and the open items that concern integration are listed in
-section 11.
+Figures in this document come from the release run R13 (commit 8eb6aed)
+and from the flat timing check of that run, which read the sign-off
+netlists and parasitics of every level. The partitions are signed off and
+the top is not, because its static drop at the planned pads and its skew
+at the flops miss their targets (section 11.2).
 
 2 Outline and placement
 =======================
@@ -47,7 +47,7 @@ All signal pins stand on the west and east edges, none on the north or south
 edge. The data pins are M4 rectangles that touch the die edge, and the clock
 pin is an M6 rectangle at mid-height. The pins are listed from south to north
 in the following table, which ``scripts/pin_table.tcl`` generated from the
-final database of R09 (``DATABASE`` names another database). The y figure is
+final database of R13 (``DATABASE`` names another database). The y figure is
 the centre of the pin.
 
 ====================== ========= ==== ===== ============= ===== ================== ==========
@@ -88,18 +88,21 @@ block's flops, not from the pin. The chip's clock must therefore reach the
 ``clk`` pin earlier than the flops of the abutting neighbours by the block's
 mean insertion delay, or the neighbours' budgets must carry the difference.
 The arrivals after the pin are given in the following table, from the flat
-timing run of 21 December 2026.
+timing check of R13.
 
 =========================================== ============ ============
 Arrival after the ``clk`` pin               SS (ps)      FF (ps)
 =========================================== ============ ============
-Taps of the H-tree, midway                  177.6 to     120.8 to
-                                            183.1        125.1
-Mean midway arrival at the flops            428.5        275.4
-Earliest and latest midway arrival          376.6 to     242.1 to
-                                            453.3        303.5
-Latest late arrival (insertion delay)       485.4        324.4
+Taps of the H-tree, midway                  179.9 to     122.8 to
+                                            185.0        127.5
+Mean midway arrival at the flops            430.0        277.3
+Earliest and latest midway arrival          375.2 to     240.3 to
+                                            481.8        326.8
+Latest late arrival (insertion delay)       514.9        348.9
 =========================================== ============ ============
+
+The spread of 106.6 ps at SS misses the block's 100 ps skew target
+(section 11.2).
 
 Midway is the mean of the early and the late arrival with the 5% derates
 of the constraints. The SS and FF figures are the slow and fast corners of
@@ -166,21 +169,22 @@ specification (section 8) plans one feed point a rail every 50 um in each
 direction, each on the M9 straps under a 16 um pad, which is seven columns
 and three rows of feed points a rail over the outline.
 
-The figures measured so far are given in the following table.
+The figures of the release run are given in the following table.
 
 =================================== ================================== ======
 Figure                              Value                              Run
 =================================== ================================== ======
-Power at TT in the workload run     86.6 mW                            R09
-Static drop at the top, VDD         5.36% (37.5 mV) at u_exchange      R09
-Static drop at the top, VSS         2.33% (16.3 mV) at u_exchange      R09
-Static drop in the lane             0.092%                             R09
-Static drop in the exchange         0.12%                              R07
+Power at TT in the workload run     86.45 mW                           R13
+Static drop at the top, VDD         2.42% (16.9 mV) at u_exchange      R13
+Static drop at the top, VSS         3.12% (21.9 mV) at u_exchange      R13
+Static drop in the lane             0.46% (3.3 mV)                     R13
+Static drop in the exchange         0.087% (0.6 mV)                    R13
 =================================== ================================== ======
 
-The top's drop misses its 2% share. The sign-off configuration names no feed
-points, so sign-off fed each net along the whole length of its 34 M9 pins.
-Feeding at pads 50 um apart will give a higher drop than these figures.
+The top's figures are those with the chip's supply at the planned feed
+points, and they miss the top's 2% share. The cause and the fix are given
+in the specification, section 8.2. The partitions' figures are their own
+drops with their M5 pins held at the supply.
 
 7 Layers
 ========
@@ -222,11 +226,10 @@ Layer West (um) East (um)
 ===== ========= =========
 M1    0.432     0.432
 M2    0.432     0.432
-M3    0.927     1.143
-M4    270.960   96.156
-M5    0.912     1.128
-M6    0.945     1.161
-M8    0.912     1.128
+M3    2.133     1.269
+M5    2.124     1.260
+M6    2.166     1.302
+M8    1.232     1.260
 M9    1.232     2.568
 ===== ========= =========
 
@@ -272,11 +275,11 @@ Only these two modes are timed. A capture cycle with ``test_mode`` at 1 and
 -----------
 
 There are twelve chains. Each partition has two chains between its own scan
-ports, and the top logic has two. The chains and their lengths in R09 are
+ports, and the top logic has two. The chains and their lengths in R13 are
 given in the following table.
 
 ============== =============== ============================ =================
-``scan_in``    ``scan_out``    Chain through                Flops (R09)
+``scan_in``    ``scan_out``    Chain through                Flops (R13)
 ============== =============== ============================ =================
 1:0            1:0             u_lane0                      1,225 each
 3:2            3:2             u_lane1                      1,225 each
@@ -291,7 +294,7 @@ of each level's chains is written to ``build/<level>/reports/scan_chains.txt``
 at placement. A top chain that passes from one region clock tree to the next
 gets a lock-up latch there (DLLx1_ASAP7_75t_L), which holds the bit for
 half a cycle. The shift simulation of the project's checks flushed all twelve
-chains of the routed netlists in R09. No test patterns have been generated.
+chains of the routed netlists in R13. No test patterns have been generated.
 
 11 Views and open items
 =======================
@@ -313,21 +316,22 @@ written again with the following command::
 11.2 Open items
 ---------------
 
-The open items that concern integration are listed in the following table.
-The full list stands in ``signoff/pending``.
+The partitions give SIGNOFF PASS in R13, and the top is not signed off,
+because of its static drop. The items that concern integration, the two misses of
+R13 among them, are listed in the following table. The full list stands
+in ``signoff/pending``.
 
 ================================= ================================================
 Item                              State
 ================================= ================================================
-Static drop at the top            5.36% on VDD against a 2% share, fed along the
-                                  whole M9 pins (R09)
-Feed points                       Not in the sign-off configuration, so drop at
-                                  the planned pads has not been computed
-Setup, flat at SS                 -72.8 ps inside the lanes (R09), and -36.0 ps
-                                  and -7.1 ps from ``scan_in[3]`` and
-                                  ``scan_in[5]`` into u_lane1 and u_lane2 (flat
-                                  timing run of 21 December 2026)
-Hold, flat at FF                  -6.0 ps on a top station scan path (R09)
-Routing, DRC and LVS              Lane and top routes unfinished (R09)
-Capture at speed                  Not timed
+Static drop at the planned pads   2.42% on VDD and 3.12% on VSS against the
+                                  top's 2% share (R13, section 6.2)
+Skew at the flops                 106.6 ps at SS against 100 ps (R13)
+DRC of the whole outline          The deck runs on a sample of windows (141 of
+                                  703 at the top in R13)
+Spacing across the west and east  Not checked, because no neighbour's layout was
+edges                             available
+Orientations other than R0        Not built or timed
+Capture at speed                  Not timed, and no test patterns generated
+Current density                   Not judged, because the kit gives no limits
 ================================= ================================================

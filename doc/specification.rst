@@ -685,8 +685,10 @@ pitch the outline holds seven columns and three rows of feed points a rail.
 The VDD and VSS pads alternate along each row, 25 um apart, with the middle
 pair either side of the die's centre line and the rows at y = 41.8, 91.8
 and 141.8 um. A pad covers one or two M9 straps of its rail, and sign-off
-feeds each of them at three points 7.2 um apart under the pad
+feeds each of them over its length under the pad
 (``signoff/felting_cpe.feed.toml``, written by ``scripts/feed_points.py``).
+Fed so, the top's drop is 2.42% on VDD and 3.12% on VSS (R13), over its
+2% share, and the top is not signed off (section 8.2).
 
 8.1 Partition grid
 ------------------
@@ -746,6 +748,16 @@ Their M6 pads are 0.27 um high, about four M6 tracks where the two by two
 pads took two, and M6 was 15.5% used at the top's global route (R10). The
 top's own regions and channels keep two by two stacks and the lane's M5
 pitch.
+
+Fed along its whole M9 straps, this grid passed the top's 2% share (R12).
+Fed at the planned pads it does not (R13). The worst point on both rails
+is the middle of ``u_exchange``, where sign-off loads the exchange. Every
+partition draws its current at mid-height, so the current runs from the
+pads along M9 to the M8 pair on that line, and then along those 0.8 um
+straps for up to 25 um to the partition's stacks. The current map puts up
+to 2.9 mA in one such M8 segment. The M8 straps along the middle need more
+width, or more straps beside them, and the top must then be rebuilt from
+its grid.
 
 9 Timing
 ========

@@ -201,6 +201,33 @@ produce the figure.
      - 0
      - 0
      - 2,525
+   * - R13
+     - cpe_exchange
+     - GDS, sign-off
+     - +55.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 574
+   * - R13
+     - cpe_lane
+     - GDS, sign-off
+     - +7.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,796
+   * - R13
+     - felting_cpe
+     - GDS, ECO, sign-off
+     - +24.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,536
 
 The records of the runs that decided something are:
 
@@ -216,6 +243,7 @@ The records of the runs that decided something are:
 - R10 Closure pass: lane grid, SLVT by path, shorter exchange (``r10_closure.rst``)
 - R11 Release run cut off by a machine shutdown (``r11_release.rst``)
 - R12 Release run: every level rebuilt and signed off (``r12_release.rst``)
+- R13 Release run on a new machine, fed at the pads (``r13_release.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.

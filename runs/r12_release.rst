@@ -136,4 +136,6 @@ FF, +18.4 ps.
    setup +23.9 ps (SS), hold +4.0 ps (FF), 2,525.4 um2 of top cells,
    86.44 mW, die 67,418 um2
 
-Not run in R12: ``make handoff`` and CI at the final commit.
+Not run in R12: ``make handoff``. CI passed at 71370ea in 379 s. The
+build folder was lost with its machine, and the views were written in R13
+(``r13_release.rst``).

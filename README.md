@@ -12,19 +12,24 @@ exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 
 ![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py` from a routed top of the same flow
-(R11, before its ECO), shows from west to east the lanes `u_lane0` and
-`u_lane1`, the shorter exchange, the mirrored lanes `u_lane2` and
-`u_lane3`, and the east region. The partitions are grey, the top's M6
-wires green and its M7 wires orange.
+The picture, made by `flow/picture.py` from the final top of R13, shows
+from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
+the mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
+partitions are grey, the top's M6 wires green and its M7 wires orange.
 
-**Status (run R12, `runs/r12_release.rst`).** `make signoff` from a clean
-checkout rebuilt every level to GDS, ECO stages included. `cpe_lane` and
-`cpe_exchange` give SIGNOFF PASS. The top's sign-off in that run failed
-only because `signoff/pending` still listed two rows under which nothing
-failed; the list was emptied (69cec6f) and the top was signed off again
-on the same databases: SIGNOFF PASS felting_cpe, 29 passed. Every level is signed off. Every own check
-passed on the final databases. The flow's figures come from d2dd136.
+**Status (release run R13, `runs/r13_release.rst`, commit 8eb6aed).**
+`make signoff` from a clean checkout rebuilt every level to GDS, ECO
+stages included, and `make handoff` wrote every hand-off view from the
+final databases. `cpe_lane` and `cpe_exchange` give SIGNOFF PASS. The top
+is not signed off, because its static drop misses
+the top's 2% share once it is fed at the planned pads (2.42% on VDD and
+3.12% on VSS), and every other check of the top passes. Of the own
+checks, flat timing at SS misses the 100 ps skew target at the flops
+(106.6 ps), with the flops of channel 4 late. The top did not repeat
+R12's route, and the stage that moved those arrivals has not been found.
+Every other own check passed on the final databases. The top's grid must be widened along its middle and the top
+rebuilt (specification 8.2), and the skew found and repaired. Both misses
+stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -34,28 +39,28 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps, top +23.9 ps; flat on the assembled block +7.6 ps | R12, d2dd136 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps, top +4.0 ps; flat +4.0 ps | R12, d2dd136 |
-| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.14%, assembled 2.76% (`make check-hold_buffers`) | R12, d2dd136 |
-| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.4%, assembled 2.8% (`make check-vt_share`) | R12, d2dd136 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps, top +24.6 ps; flat on the assembled block +7.6 ps | R13, 8eb6aed |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps, top +3.7 ps; flat +3.7 ps | R13, 8eb6aed |
+| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.46%, assembled 2.81% (`make check-hold_buffers`) | R13, 8eb6aed |
+| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.5%, assembled 2.8% (`make check-vt_share`) | R13, 8eb6aed |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
 | Outline | 2:1, west to east, at most 67,418 um2 | 367.2 x 183.6 um (67,417.9 um2), derived from the measured partition areas (specification 6.6) | R07, R10 |
-| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R12, d2dd136 |
+| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R13, 8eb6aed |
 | Channels | at most 12 um | 9.936 and 11.664 um | R07 |
-| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R12, d2dd136 |
+| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R13, 8eb6aed |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 483.9 ps, 74.5 ps and 5.6 ps at SS; 317.2 ps, 54.6 ps and 5.3 ps at FF | R12, d2dd136 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | +59.2 ps at SS, +18.4 ps at FF (`make check-flat_timing`) | R12, d2dd136 |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 34 slew misses on its own extraction were buffered by its ECO stage | R12, d2dd136 |
-| Clock pin slew at TT | 60 ps | clocks passes at every level | R12, d2dd136 |
-| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46%, top: ir passes | R12, d2dd136 |
-| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133) | R12, d2dd136 |
-| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R12, d2dd136 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 514.9 ps, 106.6 ps (**missed**) and 5.1 ps at SS; 348.9 ps, 86.5 ps and 4.8 ps at FF | R13, 8eb6aed |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +60.0 ps at SS, +9.8 ps at FF (`make check-flat_timing`) | R13, 8eb6aed |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 67 slew misses on its own extraction were buffered by its ECO stage | R13, 8eb6aed |
+| Clock pin slew at TT | 60 ps | clocks passes at every level | R13, 8eb6aed |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46%; top fed at the planned pads 2.42% VDD and 3.12% VSS, **missed** | R13, 8eb6aed |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133, the exchange's on 36 of 45) | R13, 8eb6aed |
+| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R13, 8eb6aed |
 
 ## Layout of the repository
 
@@ -168,10 +173,9 @@ the sign-off outputs under `build/signoff/`, and none is committed.
 ## Status
 
 The RTL is frozen at commit 2074b41 (the last change gave each lane its own
-`bar_release` flop). From here on an RTL change needs a reason from a
-report, a review or a failing test. The testbench, the reference model and
-the RTL are complete at full size, and all twelve bench runs pass on the
-RTL, with coverage in CI (99.5% of lines and 99.3% of branches in
+`bar_release` flop). The testbench, the reference model and the RTL are
+complete at full size, and all twelve bench runs pass on the RTL and on the
+netlists, with coverage in CI (99.5% of lines and 99.3% of branches in
 `signoff run --only coverage` at b68b264).
 
 The outline is derived from the measured partition areas at 53% and
@@ -181,32 +185,19 @@ lanes 67.392 x 183.6 um (52.7% at the floorplan), the exchange 26.352 x
 centre region, an 8.64 um west region and a 19.44 um east region (R07,
 R10).
 
-The closure pass (R10) gave these results:
+The following items are not covered by sign-off or by the own checks, or
+are covered only in part:
 
-- `cpe_exchange` is signed off again at its new height: `SIGNOFF PASS`, 27
-  checks, with +55.7 ps of setup slack at SS and +9.2 ps of hold slack at
-  FF.
-- `cpe_lane`, with a sparser M5 grid (a strap of each net every 7.2 um)
-  and SLVT on its near-critical paths (3.2% of cells), routed to no marker
-  without a pass limit. Its sign-off passes every check but the slew limit:
-  setup +3.8 ps at SS, hold +0.6 ps at FF, static drop 0.52%, routing, DRC
-  and LVS clean; 29 pins exceed 0.32 ns at SS (worst 0.374 ns).
-- `felting_cpe` was rebuilt with the shorter exchange, a VDD and VSS pair
-  of M8 straps along the partitions' middle, lock-up latches between the
-  region trees and channel repeaters, and routed to no marker without a
-  pass limit. Its sign-off passes setup and hold, routing and LVS, and
-  misses slew (86 pins, worst 0.412 ns), one capacitance limit, the clock
-  pin slew of two egress flops (109.9 ps against 60 ps at TT) and the
-  static drop (2.42% against 2%, from 5.36%). Its DRC deck found 1,222
-  M4.W.3 markers at the lanes' SRAM seam, where the lanes' wider M5 straps
-  drop onto the SRAM supply pins.
-- Flat timing of the assembled block meets setup at SS (+26.9 ps) and hold
-  at SS and FF (+0.6 ps), neighbour hold is +17.1 ps at FF, taps lie within
-  5.6 ps, insertion is 490.8 ps and skew 83.5 ps. The scan shift simulation
-  flushes all twelve chains, and CI passes on a fresh clone.
-
-The top of R10 was built by its stage scripts in order outside make, and
-`make signoff` from a clean checkout has not been run on this pass.
-
-Only the exchange is signed off. Open items stand in
-`signoff/pending`, each with its figure.
+- The DRC deck runs on a sample of windows of each level (the top's on
+  141 of 703, the lane's on 36 of 133, the exchange's on 36 of 45), as sign-off notes.
+- The kit has one set of extraction rules, so the SS and FF parasitics are
+  one extraction under two names.
+- `fakeram_256x64` has a typical timing view only, so paths that touch it
+  are estimates at SS and FF.
+- A capture cycle at speed (`test_mode` 1, `scan_en` 0) is not timed, and
+  no test patterns have been generated.
+- Spacing to a neighbour's shapes across the west and east edges has not
+  been checked, and only the R0 orientation of the block has been built.
+- Current density is not judged, because the kit gives no limits.
+- Two mutants of the lane, four of the exchange and two of the top survive
+  the benches (verification 7.3).
