@@ -316,8 +316,8 @@ written again with the following command::
 11.2 Open items
 ---------------
 
-The partitions give SIGNOFF PASS in R13, and the top is not signed off,
-because of its static drop. The items that concern integration, the two misses of
+The partitions give SIGNOFF PASS in R13, and the top gives SIGNOFF OPEN
+on its static drop. The items that concern integration, the two misses of
 R13 among them, are listed in the following table. The full list stands
 in ``signoff/pending``.
 

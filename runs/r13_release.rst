@@ -113,11 +113,21 @@ the top from its grid, and it was not made in this run. The row stands in
 ``signoff/pending``.
 
 The top's sign-off was then run again at 8eb6aed, with the ir row in
-``signoff/pending``, by ``signoff run -j 8 signoff/felting_cpe.toml
---record --out build/signoff/felting_cpe_final``. When this record was
-written, every check of that run but drc had ended: ir OPEN on the
-pending row, and lvs, slack, electrical, clocks, routing, mutants and the
-others PASS.
+``signoff/pending``, on the same databases:
+
+.. code-block:: text
+
+   signoff run -j 8 signoff/felting_cpe.toml --record --out build/signoff/felting_cpe_final
+   OPEN  ir           0 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3906 s
+         note: the deck ran on 141 of the die's 703 windows
+   figures: die_area_um2=67418 cell_area_um2=2536.1 power_mw=86.452
+   setup_slack_ns=0.024618 hold_slack_ns=0.003719
+   SIGNOFF OPEN felting_cpe (not signed off): 28 passed; open: ir; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds the figures of this run and of the partitions'
+runs in ``make signoff``.
 
 5 Own checks
 ============

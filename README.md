@@ -21,7 +21,7 @@ partitions are grey, the top's M6 wires green and its M7 wires orange.
 `make signoff` from a clean checkout rebuilt every level to GDS, ECO
 stages included, and `make handoff` wrote every hand-off view from the
 final databases. `cpe_lane` and `cpe_exchange` give SIGNOFF PASS. The top
-is not signed off, because its static drop misses
+is not signed off: it gives SIGNOFF OPEN, because its static drop misses
 the top's 2% share once it is fed at the planned pads (2.42% on VDD and
 3.12% on VSS), and every other check of the top passes. Of the own
 checks, flat timing at SS misses the 100 ps skew target at the flops
