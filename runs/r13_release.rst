@@ -184,3 +184,10 @@ every stage up to date, copied the assembled GDS and counted the views:
 Each level has its netlist with and without supplies, SS and FF SPEF, the
 abstract, Liberty at the slow, fast and typical corners and the SDC of
 both modes, beside the assembled GDS. None of them is committed.
+
+7 CI
+====
+
+``.ci/run`` on a fresh clone of 73d5e97, with an empty HOME, beside the
+top's last sign-off run: ``10 passed, 0 failed`` in 17 min 21 s. The
+commits after it change only documents and run records.
