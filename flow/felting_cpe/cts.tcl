@@ -215,6 +215,63 @@ dict for {region net} $region_nets {
 }
 
 # ------------------------------------------------------------------
+# Early leaves
+# ------------------------------------------------------------------
+
+# Root padding sets the mean of each region tree, not its leaves. In
+# R13 the leaves of the west tree in channel 1, nearest its root, came
+# 45 ps before the mean of the flops after routing, and the skew at the
+# flops of the assembled block was 106.6 ps at the slow corner. A leaf
+# net whose mean arrival at the slow corner lies more than
+# leaf_floor_ps below its tree's target therefore gets a buffer of the
+# tree's cell at its head, one a round, until every leaf is within that
+# floor; a leaf still below it after leaf_rounds rounds stops the stage.
+# A late leaf is left as it is. On R13's tree-stage database this added
+# 44 buffers and raised the earliest top flop from 460.5 to 488.6 ps,
+# against a latest of 536.0 ps (slow corner, placement parasitics).
+set leaf_floor_ps 15.0
+set leaf_rounds   4
+set leaf_count    0
+set leaf_report [open $build/reports/cts_leaf_pads.txt w]
+for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {region net} $region_nets {
+    set tap_pin [sta::find_pin clock_tap_$region/A]
+    set floor   [expr {[clock_arrival $tap_pin slow] + $insertion_target - $leaf_floor_ps}]
+    foreach leaf [leaf_nets $net $clock_buffer] {
+      set pins [sinks_below $leaf]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set mean [lindex [arrival_spread $pins slow] 0]
+      if {$mean < $floor} {
+        lappend early [list $leaf $region $mean $floor [llength $pins]]
+      }
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  if {$round > $leaf_rounds} {
+    close $leaf_report
+    error "cts: [llength $early] leaves are still more than $leaf_floor_ps ps early after $leaf_rounds rounds (first: [lindex $early 0])"
+  }
+  foreach entry $early {
+    lassign $entry leaf region mean floor count
+    set name [$leaf getName]
+    insert_buffer -net $name -buffer_cell $clock_buffer \
+      -location [pin_location [net_driver $leaf]] \
+      -buffer_name clock_leaf_pad_$leaf_count -net_name clock_leaf_$leaf_count
+    puts $leaf_report [format "round %d: %s (%s, %d flops) %.1f ps against a floor of %.1f ps" \
+      $round $name $region $count $mean $floor]
+    incr leaf_count
+  }
+}
+close $leaf_report
+puts "cts: $leaf_count buffers at the heads of early leaves"
+
+# ------------------------------------------------------------------
 # Partition scan outputs
 # ------------------------------------------------------------------
 
