@@ -387,9 +387,6 @@ set summary [open $build/reports/cts_summary.txt w]
 puts $summary [format "%-34s %s" "level" $level]
 puts $summary [format "%-34s %d" "clock buffers" $clock_count]
 puts $summary [format "%-34s %d" "padding buffers at the root" $pad_count]
-if {[info exists leaf_count]} {
-  puts $summary [format "%-34s %d" "padding buffers at early leaves" $leaf_count]
-}
 puts $summary [format "%-34s %.1f ps" "insertion target, slow" $insertion_target]
 puts $summary [format "%-34s %.1f / %.1f / %.1f ps" "insertion mean/min/max, slow" \
   $slow_mean $slow_first $slow_last]
