@@ -684,11 +684,12 @@ The limit is shared because the drops of the two levels add. At a 50 um
 pitch the outline holds seven columns and three rows of feed points a rail.
 The VDD and VSS pads alternate along each row, 25 um apart, with the middle
 pair either side of the die's centre line and the rows at y = 41.8, 91.8
-and 141.8 um. A pad covers one or two M9 straps of its rail, and sign-off
+and 141.8 um. A pad covers two or three M9 straps of its rail, and sign-off
 feeds each of them over its length under the pad
 (``signoff/felting_cpe.feed.toml``, written by ``scripts/feed_points.py``).
-Fed so, the top's drop is 2.42% on VDD and 3.12% on VSS (R13), over its
-2% share, and the top is not signed off (section 8.2).
+Fed so, the top's drop was 2.42% on VDD and 3.12% on VSS with the grid of
+R13, over its 2% share; section 8.2 gives the grid that replaced it and
+its figures.
 
 8.1 Partition grid
 ------------------
@@ -732,32 +733,51 @@ Sign-off loads each partition at the middle of its M5 supply pins, which
 is the die's mid-height for every partition. In the first full pass the
 nearest M8 straps were 10.8 um above and below that line, and the whole
 current of a partition ran along that length of its 0.12 um straps and
-through two stacks of four cuts a strap (5.36% at the exchange, R09). The
-top now has a VDD and VSS pair of 0.8 um M8 straps every 10.8 um, one pair
-straddling the mid-height line 0.65 um either side of it. A lane strap
-then carries 2.8 mA from stacks at most 0.65 um away, and a distributed
-load sits at most 5.4 um from a feed. With that, sign-off's current map
-put 1.78 mA down the stack beside the middle of ``u_lane2``, and 12.5 mV of
-its 16.9 mV drop (2.42%) across the stack's cuts: two by two cuts on V5,
-V6 and V7 of 11.8, 8.2 and 8.2 ohm, 7.05 ohm in all (R10). The stacks from
-M8 to the partition straps now have three columns, all that a 0.216 um
-strap holds at the 0.078 um cut pitch, and four rows, 2.35 ohm, which
-takes the reasoned drop to about 8.6 mV, 1.2%. The exchange's 0.12 um
-straps hold one column, so its stacks have four cuts a layer as before.
-Their M6 pads are 0.27 um high, about four M6 tracks where the two by two
-pads took two, and M6 was 15.5% used at the top's global route (R10). The
-top's own regions and channels keep two by two stacks and the lane's M5
-pitch.
+through two stacks of four cuts a strap (5.36% at the exchange, R09). A
+VDD and VSS pair of 0.8 um M8 straps then came every 10.8 um, one pair
+straddling the mid-height line 0.65 um either side of it, and sign-off's
+current map put 1.78 mA down the stack beside the middle of ``u_lane2``
+and 12.5 mV of its 16.9 mV drop across the stack's cuts: two by two cuts
+on V5, V6 and V7 of 11.8, 8.2 and 8.2 ohm, 7.05 ohm in all (R10). The
+stacks onto the lane straps got three columns, all that a 0.216 um strap
+holds at the 0.078 um cut pitch, and four rows, 2.35 ohm.
 
-Fed along its whole M9 straps, this grid passed the top's 2% share (R12).
-Fed at the planned pads it does not (R13). The worst point on both rails
-is the middle of ``u_exchange``, where sign-off loads the exchange. Every
-partition draws its current at mid-height, so the current runs from the
-pads along M9 to the M8 pair on that line, and then along those 0.8 um
-straps for up to 25 um to the partition's stacks. The current map puts up
-to 2.9 mA in one such M8 segment. The M8 straps along the middle need more
-width, or more straps beside them, and the top must then be rebuilt from
-its grid.
+Fed along its whole M9 straps, that grid passed the top's 2% share (R12).
+Fed at the planned pads it dropped 2.42% on VDD and 3.12% on VSS (R13),
+worst at the middle of ``u_exchange``. The current map there put about
+7.5 mV of each rail's drop in the 0.5 to 0.8 um of 0.12 um M5 pin between
+the load and its stack and in the stack's single column of four cuts
+(7.05 ohm), and the rest in the mesh: every partition draws its current at
+mid-height, so it ran from the pads along the 0.8 um M8 strap of that line
+for up to 25 um, with up to 4.5 mA in one segment. The grid is now built
+as given in the following table (``flow/felting_cpe/pdn.tcl``).
+
+=========================== ================================================
+Part                        Shape
+=========================== ================================================
+M8, middle line             VSS at y = 91.15 um and VDD at 92.45 um, 0.8 um
+                            wide with 0.5 um between, so that their stacks
+                            land 0.65 um from the loads
+M8, beside the middle line  VDD at 87.75 um and VSS at 95.85 um, 2.0 um
+                            wide, 2.0 um from the middle pair
+M8, other pairs             16 pairs every 10.8 um, 2.0 um wide (the
+                            layer's widest) with 1.0 um between
+M9                          1.6 um straps every 5.4 um for each rail,
+                            1.1 um between the rails, so that each 16 um
+                            pad covers two or three straps of its rail
+Stacks onto partitions      eight rows and up to three columns of cuts on
+                            V5, V6 and V7: 1.18 ohm on a lane strap and
+                            3.5 ohm on an exchange strap
+Stacks in regions, channels two by two cuts, as before
+=========================== ================================================
+
+Widening the middle pair as well was tried and rejected: its stacks then
+land 2.2 um from the loads, and VDD read 2.65%. The eight-row stacks cover
+about eight M6 tracks across each M8 strap where four rows took four; the
+M6 resources of the top's trial route fell by 0.4% (R14). M8 carries no
+signal, so the wider M8 costs no track. Built on R13's routed top in a
+trial, with sign-off's ir check alone at the planned pads, the grid read
+1.17% on VDD and 1.49% on VSS.
 
 9 Timing
 ========
