@@ -150,8 +150,8 @@ of section 3.
 === ===== ====== ========== ================ ================= ==========
 Net Layer Straps Width (um) x span (um)      y span (um)       Pitch (um)
 === ===== ====== ========== ================ ================= ==========
-VSS M9    34     1.600      1.232 to 359.232 -0.009 to 183.609 10.800
-VDD M9    34     1.600      6.632 to 364.632 -0.009 to 183.609 10.800
+VSS M9    68     1.600      1.232 to 364.632 -0.009 to 183.609 5.400
+VDD M9    67     1.600      3.932 to 361.932 -0.009 to 183.609 5.400
 === ===== ====== ========== ================ ================= ==========
 
 The straps overhang the north and south edges by 0.009 um. Below them the

@@ -556,6 +556,19 @@ the region trees use BUFx12_ASAP7_75t_L, the cell of the partition trees, and
 each region tree is padded at its root to the 260 ps target (8 padding
 buffers in R08).
 
+Root padding sets the mean of a region tree, not its leaves. In R13 the
+leaves of the west tree in channel 1, nearest its root, came about 45 ps
+before the mean of the flops after routing, a group of channel 4 leaves of
+the east tree about 28 ps after the rest of that channel, and the skew at
+the flops of the assembled block was 106.6 ps at SS against 100 ps. After
+root padding, a leaf net whose mean arrival at SS lies more than 15 ps
+below its tree's target gets a BUFx12_ASAP7_75t_L at its head, one a round,
+until every leaf is within that floor; the stage fails if one is not after
+four rounds. A late leaf is left as it is. The buffers are listed in
+``reports/cts_leaf_pads.txt``. In R14 they were 20, and the spread of the
+top's flop arrivals at the tree stage fell from 75.5 to 53.4 ps at SS
+(placement parasitics).
+
 The east region is 19.44 um wide and 183.6 um tall, and the egress flops
 stand in a column along its east edge. The tree builder's sink clusters
 there do not keep to a diameter: in R10 it put two flops at y 10 to 14 um
