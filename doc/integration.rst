@@ -13,11 +13,11 @@ it, four lane partitions and the exchange stand in one row, with the top
 logic in the channels between them and in a west and an east region. The
 chip sees one block with one clock pin and one supply mesh.
 
-Figures in this document come from the release run R13 (commit 8eb6aed)
-and from the flat timing check of that run, which read the sign-off
-netlists and parasitics of every level. The partitions are signed off and
-the top is not, because its static drop at the planned pads and its skew
-at the flops miss their targets (section 11.2).
+Figures in this document come from the release run R14 (commit d446a00),
+which rebuilt the top on the partitions of R13 (commit 8eb6aed), and from
+the flat timing check of R14, which read the sign-off netlists and
+parasitics of every level. Every level gives SIGNOFF PASS, and every own
+check passes.
 
 2 Outline and placement
 =======================
@@ -47,7 +47,8 @@ All signal pins stand on the west and east edges, none on the north or south
 edge. The data pins are M4 rectangles that touch the die edge, and the clock
 pin is an M6 rectangle at mid-height. The pins are listed from south to north
 in the following table, which ``scripts/pin_table.tcl`` generated from the
-final database of R13 (``DATABASE`` names another database). The y figure is
+database of R14's grid stage (``DATABASE`` names another database), whose
+signal pins are those of R13's final database. The y figure is
 the centre of the pin.
 
 ====================== ========= ==== ===== ============= ===== ================== ==========
@@ -88,21 +89,21 @@ block's flops, not from the pin. The chip's clock must therefore reach the
 ``clk`` pin earlier than the flops of the abutting neighbours by the block's
 mean insertion delay, or the neighbours' budgets must carry the difference.
 The arrivals after the pin are given in the following table, from the flat
-timing check of R13.
+timing check of R14.
 
 =========================================== ============ ============
 Arrival after the ``clk`` pin               SS (ps)      FF (ps)
 =========================================== ============ ============
-Taps of the H-tree, midway                  179.9 to     122.8 to
-                                            185.0        127.5
-Mean midway arrival at the flops            430.0        277.3
-Earliest and latest midway arrival          375.2 to     240.3 to
-                                            481.8        326.8
-Latest late arrival (insertion delay)       514.9        348.9
+Taps of the H-tree, midway                  183.1 to     124.9 to
+                                            189.0        131.2
+Mean midway arrival at the flops            434.0        280.5
+Earliest and latest midway arrival          402.0 to     257.0 to
+                                            465.8        313.9
+Latest late arrival (insertion delay)       497.7        335.2
 =========================================== ============ ============
 
-The spread of 106.6 ps at SS misses the block's 100 ps skew target
-(section 11.2).
+The spread of 63.8 ps at SS and 56.9 ps at FF meets the block's 100 ps
+skew target.
 
 Midway is the mean of the early and the late arrival with the 5% derates
 of the constraints. The SS and FF figures are the slow and fast corners of
@@ -174,16 +175,16 @@ The figures of the release run are given in the following table.
 =================================== ================================== ======
 Figure                              Value                              Run
 =================================== ================================== ======
-Power at TT in the workload run     86.45 mW                           R13
-Static drop at the top, VDD         2.42% (16.9 mV) at u_exchange      R13
-Static drop at the top, VSS         3.12% (21.9 mV) at u_exchange      R13
+Power at TT in the workload run     86.57 mW                           R14
+Static drop at the top, VDD         1.17% (8.2 mV) at u_lane3          R14
+Static drop at the top, VSS         1.49% (10.4 mV) at u_exchange      R14
 Static drop in the lane             0.46% (3.3 mV)                     R13
 Static drop in the exchange         0.087% (0.6 mV)                    R13
 =================================== ================================== ======
 
 The top's figures are those with the chip's supply at the planned feed
-points, and they miss the top's 2% share. The cause and the fix are given
-in the specification, section 8.2. The partitions' figures are their own
+points, and they meet the top's 2% share with the grid of the
+specification, section 8.2. The partitions' figures are their own
 drops with their M5 pins held at the supply.
 
 7 Layers
@@ -275,11 +276,11 @@ Only these two modes are timed. A capture cycle with ``test_mode`` at 1 and
 -----------
 
 There are twelve chains. Each partition has two chains between its own scan
-ports, and the top logic has two. The chains and their lengths in R13 are
+ports, and the top logic has two. The chains and their lengths in R14 are
 given in the following table.
 
 ============== =============== ============================ =================
-``scan_in``    ``scan_out``    Chain through                Flops (R13)
+``scan_in``    ``scan_out``    Chain through                Flops (R14)
 ============== =============== ============================ =================
 1:0            1:0             u_lane0                      1,225 each
 3:2            3:2             u_lane1                      1,225 each
@@ -294,7 +295,7 @@ of each level's chains is written to ``build/<level>/reports/scan_chains.txt``
 at placement. A top chain that passes from one region clock tree to the next
 gets a lock-up latch there (DLLx1_ASAP7_75t_L), which holds the bit for
 half a cycle. The shift simulation of the project's checks flushed all twelve
-chains of the routed netlists in R13. No test patterns have been generated.
+chains of the routed netlists in R14. No test patterns have been generated.
 
 11 Views and open items
 =======================
@@ -316,19 +317,16 @@ written again with the following command::
 11.2 Open items
 ---------------
 
-The partitions give SIGNOFF PASS in R13, and the top gives SIGNOFF OPEN
-on its static drop. The items that concern integration, the two misses of
-R13 among them, are listed in the following table. The full list stands
-in ``signoff/pending``.
+The partitions give SIGNOFF PASS in R13 and the top in R14, and
+``signoff/pending`` is empty. The items that sign-off and the own checks
+do not cover, and that concern integration, are listed in the following
+table.
 
 ================================= ================================================
 Item                              State
 ================================= ================================================
-Static drop at the planned pads   2.42% on VDD and 3.12% on VSS against the
-                                  top's 2% share (R13, section 6.2)
-Skew at the flops                 106.6 ps at SS against 100 ps (R13)
 DRC of the whole outline          The deck runs on a sample of windows (141 of
-                                  703 at the top in R13)
+                                  703 at the top in R14)
 Spacing across the west and east  Not checked, because no neighbour's layout was
 edges                             available
 Orientations other than R0        Not built or timed

@@ -567,7 +567,8 @@ until every leaf is within that floor; the stage fails if one is not after
 four rounds. A late leaf is left as it is. The buffers are listed in
 ``reports/cts_leaf_pads.txt``. In R14 they were 20, and the spread of the
 top's flop arrivals at the tree stage fell from 75.5 to 53.4 ps at SS
-(placement parasitics).
+(placement parasitics), and flat timing of the routed block read a skew
+at the flops of 63.8 ps at SS and 56.9 ps at FF.
 
 The east region is 19.44 um wide and 183.6 um tall, and the egress flops
 stand in a column along its east edge. The tree builder's sink clusters
@@ -791,6 +792,10 @@ M6 resources of the top's trial route fell by 0.4% (R14). M8 carries no
 signal, so the wider M8 costs no track. Built on R13's routed top in a
 trial, with sign-off's ir check alone at the planned pads, the grid read
 1.17% on VDD and 1.49% on VSS.
+
+The top rebuilt from this grid read the same in its sign-off run: 1.17%
+(8.2 mV) on VDD at the middle of ``u_lane3`` and 1.49% (10.4 mV) on VSS at
+the middle of ``u_exchange``, within the top's 2% share (R14).
 
 9 Timing
 ========

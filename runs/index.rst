@@ -228,6 +228,24 @@ produce the figure.
      - 0
      - 0
      - 2,536
+   * - R14
+     - felting_cpe
+     - placement
+     - -332.0
+     - -587.8
+     - \-
+     - 117
+     - \-
+     - 2,427
+   * - R14
+     - felting_cpe
+     - GDS, ECO, sign-off
+     - +74.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,532
 
 The records of the runs that decided something are:
 
@@ -244,6 +262,7 @@ The records of the runs that decided something are:
 - R11 Release run cut off by a machine shutdown (``r11_release.rst``)
 - R12 Release run: every level rebuilt and signed off (``r12_release.rst``)
 - R13 Release run on a new machine, fed at the pads (``r13_release.rst``)
+- R14 Release run: top rebuilt from its grid (``r14_release.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.
