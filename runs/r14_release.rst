@@ -195,9 +195,33 @@ assembled GDS:
 
 None of them is committed.
 
-7 CI
+7 Release bars
+==============
+
+At 63149c3, on the same databases, each level was run once more with the
+release bars, in folders of their own:
+
+.. code-block:: text
+
+   signoff run -j 3 signoff/cpe_exchange.toml --release --out build/signoff/release_cpe_exchange
+   SIGNOFF PASS cpe_exchange: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   signoff run -j 4 signoff/cpe_lane.toml --release --out build/signoff/release_cpe_lane
+   SIGNOFF PASS cpe_lane: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   signoff run -j 8 signoff/felting_cpe.toml --release --out build/signoff/release_felting_cpe
+   SIGNOFF PASS felting_cpe: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+The record check of each run compared its figures with
+``runs/signoff.csv`` and passed.
+
+8 CI
 ====
 
 ``.ci/run`` on a fresh clone of 6c39020, with an empty HOME, beside the
-top's route stage: ``10 passed, 0 failed`` in 1,018 s. The commits after
-it change documents, run records and ``signoff/pending``.
+top's route stage: ``10 passed, 0 failed`` in 1,018 s. On a fresh clone of
+63149c3, beside the three release-bar runs: ``10 passed, 0 failed`` in
+1,209 s, 9 s over the 20 minutes that CI aims at, on a machine that the
+three sign-off runs shared. The commits after 63149c3 change only this
+record.

@@ -27,7 +27,9 @@ VSS against the top's 2% share, specification 8.2) and padding of early
 clock-tree leaves (skew at the flops of the assembled block 63.8 ps at SS
 against 100 ps, specification 7), signed it off, ran the own checks and
 wrote the hand-off views. A whole `make signoff` from a clean checkout at
-this flow has not been run. `signoff/pending` is empty.
+this flow has not been run. At commit 63149c3 every level gave SIGNOFF PASS
+with the release bars (`signoff run --release`) on these databases.
+`signoff/pending` is empty.
 
 ## Targets and results
 
