@@ -16,8 +16,11 @@ chip sees one block with one clock pin and one supply mesh.
 Figures in this document come from the release run R14 (commit d446a00),
 which rebuilt the top on the partitions of R13 (commit 8eb6aed), and from
 the flat timing check of R14, which read the sign-off netlists and
-parasitics of every level. Every level gives SIGNOFF PASS, and every own
-check passes.
+parasitics of every level. The release run R15 (commit 93754c6), one
+``make signoff`` from a clean checkout, rebuilt every level and gave the
+same databases (netlists and abstracts equal byte for byte, SPEF and GDS
+equal apart from their dates) and the same sign-off and own-check
+figures. Every level gives SIGNOFF PASS, and every own check passes.
 
 2 Outline and placement
 =======================
@@ -317,8 +320,8 @@ written again with the following command::
 11.2 Open items
 ---------------
 
-The partitions give SIGNOFF PASS in R13 and the top in R14, and
-``signoff/pending`` is empty. The items that sign-off and the own checks
+Every level gives SIGNOFF PASS in R15 (as the partitions did in R13 and
+the top in R14), and ``signoff/pending`` is empty. The items that sign-off and the own checks
 do not cover, and that concern integration, are listed in the following
 table.
 

@@ -12,24 +12,19 @@ exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 
 ![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py` from the final top of R14, shows
-from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
+The picture, made by `flow/picture.py` from the final top of R14, whose
+layout R15 repeated, shows from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
 the mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
 partitions are grey, the top's M6 wires green and its M7 wires orange.
 
-**Status (release run R14, `runs/r14_release.rst`, commit d446a00, flow of
-3663a7c).** Every level gives SIGNOFF PASS and every own check passes.
-`cpe_lane` and `cpe_exchange` were signed off in R13's `make signoff` from a
-clean checkout (`runs/r13_release.rst`); their stage inputs have not changed
-since, so R14 kept their databases. R14 rebuilt the top from its grid stage
-with a new grid (static drop at the planned pads 1.17% on VDD and 1.49% on
-VSS against the top's 2% share, specification 8.2) and padding of early
-clock-tree leaves (skew at the flops of the assembled block 63.8 ps at SS
-against 100 ps, specification 7), signed it off, ran the own checks and
-wrote the hand-off views. A whole `make signoff` from a clean checkout at
-this flow has not been run. At commit 63149c3 every level gave SIGNOFF PASS
-with the release bars (`signoff run --release`) on these databases.
-`signoff/pending` is empty.
+**Status (release run R15, `runs/r15_release.rst`, commit 93754c6).** Every
+level gives SIGNOFF PASS and every own check passes. R15 is one `make
+signoff` from a clean checkout into an empty build folder: it rebuilt every
+level to GDS with its ECO stage, signed off every level with `--record`,
+ran the own checks, and then wrote the 31 hand-off views. It gave the
+databases of R13 (partitions) and R14 (top) again: netlists, abstracts and
+timing models equal byte for byte, SPEF and GDS equal apart from their
+dates, and every recorded figure unchanged. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -39,28 +34,28 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps (R13), top +74.9 ps (R14); flat on the assembled block +7.6 ps (R14) | R13, 8eb6aed; R14, d446a00 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps (R13), top +3.6 ps (R14); flat +3.1 ps (R14) | R13, 8eb6aed; R14, d446a00 |
-| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.37%, assembled 2.80% (`make check-hold_buffers`) | R14, d446a00 |
-| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.5%, assembled 2.8% (`make check-vt_share`) | R14, d446a00 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps, top +74.9 ps; flat on the assembled block +7.6 ps | R15, 93754c6 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps, top +3.6 ps; flat +3.1 ps | R15, 93754c6 |
+| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.37%, assembled 2.80% (`make check-hold_buffers`) | R15, 93754c6 |
+| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.5%, assembled 2.8% (`make check-vt_share`) | R15, 93754c6 |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
 | Outline | 2:1, west to east, at most 67,418 um2 | 367.2 x 183.6 um (67,417.9 um2), derived from the measured partition areas (specification 6.6) | R07, R10 |
-| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R14, d446a00 |
+| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R15, 93754c6 |
 | Channels | at most 12 um | 9.936 and 11.664 um | R07 |
-| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R13, 8eb6aed; R14, d446a00 |
+| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R15, 93754c6 |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
 | RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 497.7 ps, 63.8 ps and 6.0 ps at SS; 335.2 ps, 56.9 ps and 6.2 ps at FF | R14, d446a00 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | +69.7 ps at SS, +12.8 ps at FF (`make check-flat_timing`) | R14, d446a00 |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 89 slew misses on its own extraction were buffered by its ECO stage | R13, 8eb6aed; R14, d446a00 |
-| Clock pin slew at TT | 60 ps | clocks passes at every level | R13, 8eb6aed; R14, d446a00 |
-| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46% (R13); top fed at the planned pads 1.17% VDD and 1.49% VSS (R14) | R13, 8eb6aed; R14, d446a00 |
-| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133, the exchange's on 36 of 45) | R13, 8eb6aed; R14, d446a00 |
-| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R14, d446a00 |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 497.7 ps, 63.8 ps and 6.0 ps at SS; 335.2 ps, 56.9 ps and 6.2 ps at FF | R15, 93754c6 |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +69.7 ps at SS, +12.8 ps at FF (`make check-flat_timing`) | R15, 93754c6 |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 89 slew misses on its own extraction were buffered by its ECO stage | R15, 93754c6 |
+| Clock pin slew at TT | 60 ps | clocks passes at every level | R15, 93754c6 |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46% (R13); top fed at the planned pads 1.17% VDD and 1.49% VSS (R14); ir passes at every level in R15 on the same databases | R13, 8eb6aed; R14, d446a00; R15, 93754c6 |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133, the exchange's on 36 of 45) | R15, 93754c6 |
+| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R15, 93754c6 |
 
 ## Layout of the repository
 
@@ -201,7 +196,5 @@ are covered only in part:
 - Current density is not judged, because the kit gives no limits.
 - Two mutants of the lane, four of the exchange and two of the top survive
   the benches (verification 7.3).
-- The release figures come from two runs: the partitions' from R13's
-  `make signoff` from a clean checkout, and the top's from R14, which
-  rebuilt the top alone at a later flow. No single `make signoff` from a
-  clean checkout has been run at the flow of 3663a7c.
+- The release bars (`signoff run --release`) were not run again in R15;
+  they passed at every level at 63149c3 on databases that R15 repeats.
