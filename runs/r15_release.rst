@@ -170,3 +170,10 @@ current-density limits, and the surviving mutants. The release bars
 (``signoff run --release``) were not run again on these databases; at
 63149c3 they passed at every level on databases that R15 repeats (R14
 record, section 7).
+
+8 CI
+====
+
+``.ci/run`` on a fresh clone of 70c23af, with an empty HOME, on an
+otherwise idle machine: ``10 passed, 0 failed`` in 781 s. The commit after
+70c23af changes only this record.
