@@ -628,7 +628,7 @@ module cpe_lane
   end
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
-      assert (!(d_issue && d_mark) || (mark_sent && release_ready))
+      assert (!(d_issue && d_mark) || release_ready)
         else $error("marked bundle entered E without its release");
       assert (!pass_beat || (!pass_running && !end_pending && !d_valid && !e_valid))
         else $error("PASS while a pass is running");

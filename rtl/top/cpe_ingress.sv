@@ -51,8 +51,9 @@ module cpe_ingress
   assign push = stim_valid && stim_ready && !ports_closed;
 
   // Everything behind a SUBSTEP waits until its vector is loaded and
-  // the exchange has drained.
-  assign pop = (count_q != 3'd0) && !substep_open_q && exchange_idle;
+  // the exchange has drained. Nothing leaves the buffer at an edge that
+  // sees rst_n low, so no packet still waiting there is executed.
+  assign pop = (count_q != 3'd0) && !substep_open_q && exchange_idle && !ports_closed;
 
   assign count_next = count_q + {2'd0, push} - {2'd0, pop};
 
@@ -219,9 +220,9 @@ module cpe_ingress
     substep_open_q);
 
   // A beat taken into an empty buffer with nothing held is decoded at
-  // the next edge.
+  // the next edge, unless that edge sees rst_n low.
   decode_next_edge: assert property (@(posedge clk) disable iff (!checks_armed || reset)
     !$past(push && count_q == 3'd0 && !substep_open_q && exchange_idle) ||
-    pop);
+    pop || ports_closed);
 
 endmodule
