@@ -192,8 +192,11 @@ used by a valid program. The lane then issues that many bundles, and bundle
 
 Packets are executed in the order in which they are taken. A SUBSTEP holds
 every later packet in the ingress buffer until the block is idle again. The
-block is idle when the substep has ended, every lane's end token of the last
-pass has reached the exchange and every import of that pass has been written.
+SUBSTEP itself leaves the buffer, so up to three later beats are taken while
+it runs. The block is idle when the substep has ended, every lane's end token
+of the last pass has reached the exchange and every import of that pass has
+been written. The substep ends when its edge vector is loaded into the output
+register.
 The edge vector may leave before the block is idle. A packet therefore never
 changes the state that a running substep uses, and no later packet is applied
 to an earlier substep.
@@ -318,7 +321,8 @@ SRAM word. The fields of an evaluation are listed in the following table.
      - The destination net is read earlier in the same pass
    * - 63
      - mark
-     - In evaluation 0 only: the bundle waits for the next barrier release
+     - In evaluation 0 only, whatever its opcode: the bundle waits for the
+       next barrier release
 
 The four evaluations of a bundle are of one level. No evaluation reads the
 destination of another evaluation in the same bundle. An evaluation with the
@@ -427,7 +431,8 @@ on it.
    * - The mark bit is set only in evaluation 0 of a bundle.
      - The mark bit of evaluations 1 to 3 is ignored.
    * - No two evaluations of one bundle write the same slot.
-     - The slot takes 1 if either writes 1.
+     - The slot takes 1 if either writes 1. Each evaluation's export, feedback
+       flag and derived-clock write follow its own result.
    * - No evaluation reads a slot that its own bundle writes.
      - The evaluation reads the value from before the bundle.
    * - Each latch number is used by at most one LATCH, and each divider
@@ -446,10 +451,11 @@ on it.
    * - Any other slot is written earlier in the same pass before it is read.
      - The read returns the last value written, by an earlier pass, an
        earlier substep or VALUES, or 0 after PROGRAM.
-   * - A lane reads an imported slot only at a later level than the
-       evaluation that exports it.
-     - The read returns the old or the new value, and which one is not
-       specified.
+   * - A lane reads an imported slot at a later level than the evaluation
+       that exports it, or, for a feedback net, at an earlier level, where it
+       reads the value imported before the pass.
+     - At the same level the read returns the old or the new value, and which
+       one is not specified.
 
 6 Substep
 =========
@@ -490,7 +496,8 @@ The first SUBSTEP after PROGRAM or after reset is an initialising substep. It
 settles the network without advancing history. Its dividers keep their counts
 and outputs, and take only the last seen value of their source. Its edge
 vector is all zero (``edge_nonconv`` still reports non-convergence), and the
-egress takes the settled derived clocks as their previous values. Without this
+egress takes the settled derived clocks as their previous values. Its latches
+open, close and commit as in any substep. Without this
 step every clock that idles high would report a false rising edge, and its
 dividers would advance one source edge early.
 
@@ -550,7 +557,9 @@ following table.
        earlier levels.
    * - Derived-clock value in the egress
      - Each derived-clock write of a lane replaces the current value. Two
-       writes of one clock in one cycle give 1 if either is 1.
+       writes of one clock in one cycle give 1 if either is 1. Writes from
+       bundles in W in the same cycle meet in one cycle, because every lane's
+       path to the egress has the same length.
    * - Latch and divider state
      - An evaluation reads the committed state and writes the pending state.
        The committed state changes only after the final pass.
@@ -606,7 +615,8 @@ A reset that meets work in progress has the outcomes in the following table.
    * - A beat is presented with ``stim_valid`` and ``stim_ready`` high
      - The beat is not taken.
    * - Packets wait in the ingress buffer
-     - They are lost.
+     - They are lost. A NETLIST or XTABLE packet that left the buffer before
+       that edge is written.
    * - A substep is running
      - It stops, and no edge vector is sent for its SUBSTEP. The partitions
        and the egress keep running at the first four edges, the one that
@@ -664,7 +674,9 @@ registered inside the lane next to its pin.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - Clock and the partition's synchronous reset from the reset tree
+     - Clock and the partition's synchronous reset from the reset tree,
+       registered at the pin, so inputs at the first edge with ``rst_n`` high
+       are ignored
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -814,11 +826,12 @@ The lane payload ``dist_data`` is laid out as in the following table.
    * - PROGRAM
      - bundle count 8:0
    * - PASS
-     - none
+     - None. Starts a pass at bundle 0.
    * - COMMIT
-     - none
+     - None. Commits the pending latch and divider state. The passes from
+       PROGRAM or reset to the first COMMIT form the initialising substep.
 
-The top sets ``dist_valid`` of every lane for PROGRAM, PASS and COMMIT, and of
+Bits that are not listed are ignored. The top sets ``dist_valid`` of every lane for PROGRAM, PASS and COMMIT, and of
 the addressed lane for the other kinds. Every lane sees a broadcast beat in
 the same cycle.
 
@@ -852,7 +865,8 @@ following table.
      - Not specified. The top sends none.
    * - ``bar_release`` before the lane has reached its marked bundle
      - Counted. The marked bundle issues as soon as it reaches D, and the
-       count is cleared by the next PASS.
+       count is cleared by the next PASS. Whether that bundle sends its mark
+       token is not specified.
    * - ``imp_valid`` on both ports for one slot
      - The slot takes 1 if either writes 1.
    * - ``exp_kind`` 3 at the exchange

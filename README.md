@@ -34,8 +34,8 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps, top +74.9 ps; flat on the assembled block +7.6 ps | R15, 93754c6 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps, top +3.6 ps; flat +3.1 ps | R15, 93754c6 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps (estimate), top +74.9 ps; flat on the assembled block +7.6 ps (estimate) | R15, 93754c6 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps (estimate), top +3.6 ps; flat +3.1 ps (estimate) | R15, 93754c6 |
 | Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.37%, assembled 2.80% (`make check-hold_buffers`) | R15, 93754c6 |
 | SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.5%, assembled 2.8% (`make check-vt_share`) | R15, 93754c6 |
 | Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
@@ -187,8 +187,12 @@ are covered only in part:
   141 of 703, the lane's on 36 of 133, the exchange's on 36 of 45), as sign-off notes.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   one extraction under two names.
-- `fakeram_256x64` has a typical timing view only, so paths that touch it
-  are estimates at SS and FF.
+- `fakeram_256x128` (the two netlist SRAMs of every lane) and
+  `fakeram_256x64` (the exchange's net table) each have a single timing
+  view at 0.7 V and 25 C, which the flow reads for both corners with a 10%
+  derate (specification 9.1). Paths that touch them are estimates at SS and
+  FF, and the figures in the targets table that rest on such paths are
+  marked as estimates.
 - A capture cycle at speed (`test_mode` 1, `scan_en` 0) is not timed, and
   no test patterns have been generated.
 - Spacing to a neighbour's shapes across the west and east edges has not
