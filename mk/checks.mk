@@ -19,7 +19,7 @@ SCAN_CHAIN_EDIT   ?=
 CELL_LIST         ?=
 
 .PHONY: checks check-four_state check-scan_shift check-vt_share check-hold_buffers
-.PHONY: check-utilisation check-latency check-flat_timing
+.PHONY: check-utilisation check-latency check-lane_bench check-flat_timing
 
 # Runs a check with its output in a log (argument 1), prints the lines
 # that start with the check's name (argument 3, else 1) and keeps its
@@ -48,6 +48,9 @@ check-scan_shift:
 check-latency:
 	$(call run_check,latency,THREADS=$(CHECK_THREADS) python3 scripts/checks/latency.py \
 	  --limits $(CHECK_LIMITS))
+
+check-lane_bench:
+	$(call run_check,lane_bench,THREADS=$(CHECK_THREADS) python3 scripts/checks/lane_bench.py)
 
 # ------------------------------------------------------------------
 # Databases
@@ -84,7 +87,7 @@ check-flat_timing-%:
 # The checks run side by side, CHECK_JOBS at a time, and every one runs
 # even when another has failed.
 CHECK_JOBS ?= 4
-CHECK_NAMES := four_state scan_shift vt_share hold_buffers utilisation latency flat_timing
+CHECK_NAMES := four_state scan_shift vt_share hold_buffers utilisation latency lane_bench flat_timing
 
 checks:
 	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix check-,$(CHECK_NAMES))

@@ -52,6 +52,7 @@ function_partitions() {
       --only lock,design,bench --out "$OUT/signoff_$level"
   done
   step latency make check-latency
+  step lane_bench make check-lane_bench
 }
 
 flow() {

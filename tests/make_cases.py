@@ -591,17 +591,23 @@ class Case:
 
     def add(self, kind, packet=0, gap=0, doomed=False, wait_idle=False,
             wait_edge=False, held=False, edge=EDGE_KEEP, measure=False,
-            reference=False, length=0):
+            reference=False, lost=False, length=0):
         require(0 <= gap <= GAP_LIMIT, "gap %d" % gap)
         require(0 <= length <= LENGTH_LIMIT, "reset length %d" % length)
         control = (kind | int(doomed) << 4 | int(wait_idle) << 5
                    | int(wait_edge) << 6 | int(held) << 7 | edge << 8
                    | int(measure) << 11 | int(reference) << 12
-                   | gap << 16 | length << 28)
+                   | int(lost) << 13 | gap << 16 | length << 28)
         self.entries.append((control, packet))
 
-    def beat(self, packet, **options):
-        self.add(KIND_BEAT, packet, **options)
+    def beat(self, packet, lost=False, **options):
+        self.add(KIND_BEAT, packet, lost=lost, **options)
+
+        # A lost beat never reaches the model, so a SUBSTEP must not be
+        # lost or the vectors would be numbered out of step.
+        if lost:
+            require(packet >> 252 != cpe.PKT_SUBSTEP, "lost SUBSTEP")
+            return None
         result = self.model.apply(packet)
         if result is not None:
             self.results.append(result)
@@ -615,7 +621,9 @@ class Case:
         self.add(KIND_IDLE, 0, gap=gap, **options)
 
     def reset(self, delay, length, doomed=(), **options):
-        """Reset after delay cycles; doomed beats go out meanwhile."""
+        """Reset after delay cycles; doomed beats go out meanwhile.
+        Reset clears what the other doomed beats write, but SRAM and
+        table writes stay, so those that the block drops are marked lost."""
         self.add(KIND_RESET, 0, gap=delay, length=length, **options)
         for packet, beat_options in doomed:
             self.beat(packet, doomed=True, **beat_options)
@@ -1900,7 +1908,116 @@ def case_reset():
     case.reset(2, 12, doomed=doomed)
     forget_sent(inputs)
     restart()
+
+    # table and netlist writes held behind a SUBSTEP, lost at resets
+    # around its vector
+    program = held_setting()
+    program.load(case)
+    held_check(case, program)
+    table, netlist = held_rewrites(program)
+    for rewrites in (table, netlist):
+        for length in (1, 3):
+            for offset in (-1, 0, 1):
+                held_reset(case, program, rewrites, offset, length)
+
+    # first word out of the buffer before the reset
+    held_reset(case, program, netlist, 2, 1, written=1)
     return case
+
+
+# ------------------------------------------------------------------
+# Held writes at reset
+# ------------------------------------------------------------------
+
+# HELD_VALID counts the edges from the one that takes the held SUBSTEP
+# to the one that loads its vector, as a run of this program without
+# reset shows. The packets behind it leave the buffer one edge later.
+HELD_VALID    = 28
+HELD_SETTLE   = 40
+HELD_EXPORTS  = (20, 22, 24)
+HELD_IMPORTS  = (8, 9, 10)
+HELD_BUFFERS  = (24, 25, 26)
+HELD_LOCAL    = 16
+HELD_INPUT    = 10
+
+
+def held_setting():
+    """Lane 0 exports three nets that lane 1 reads after the barrier,
+    lane 2 buffers an input of its own and lane 3 buffers one input in
+    three bundles."""
+    program = Directed()
+    exports = []
+    readers = []
+    for index, (number, clock) in enumerate(zip(HELD_EXPORTS, HELD_IMPORTS)):
+        source = program.input(0, index)
+        exports.append(cpe.Evaluation(
+            opcode=OP_BUF, source_a=source.slot,
+            destination=program.claim(0, FLAGGED_BASE + index),
+            export=1, export_number=number))
+        imported = program.claim(1, IMPORT_BASE + index)
+        program.xtable[number] = {1: imported}
+        readers.append(cpe.Evaluation(
+            opcode=OP_BUF, source_a=imported,
+            destination=program.claim(1, FLAGGED_BASE + index),
+            derived=1, clock=clock))
+    program.bundle(0, exports)
+    program.bundle(1, readers, mark=1)
+
+    source = program.input(2, HELD_INPUT)
+    program.bundle(2, [cpe.Evaluation(
+        opcode=OP_BUF, source_a=source.slot,
+        destination=program.claim(2, FLAGGED_BASE), derived=1,
+        clock=HELD_LOCAL)])
+
+    source = program.input(3, HELD_INPUT)
+    for index, clock in enumerate(HELD_BUFFERS):
+        program.bundle(3, [cpe.Evaluation(
+            opcode=OP_BUF, source_a=source.slot,
+            destination=program.claim(3, FLAGGED_BASE + index),
+            derived=1, clock=clock)])
+    return program
+
+
+def held_rewrites(program):
+    """Table entries that import into lane 2 instead of lane 1, and lane
+    3 words with INV in place of BUF, each with the packets that put the
+    program back."""
+    table = [cpe.packet_xtable(number & 1, number >> 1,
+                               cpe.xtable_entry({2: IMPORT_BASE + index}))
+             for index, number in enumerate(HELD_EXPORTS)]
+    netlist = []
+    words = []
+    for address in range(len(HELD_BUFFERS)):
+        low, _ = program.words(3, address)
+        netlist.append(cpe.packet_netlist(3, 0, address, low & ~0xF | OP_INV))
+        words.append(cpe.packet_netlist(3, 0, address, low))
+    return ((table, program.xtable_packets()), (netlist, words))
+
+
+def held_check(case, program):
+    """Raise and lower every input, so that the edge vector shows which
+    table entries and words are in force."""
+    for value in (1, 0):
+        for net in program.inputs:
+            net.value = value
+        program.step(case)
+
+
+def held_reset(case, program, rewrites, offset, length, written=0):
+    """Reset at offset edges from the one that loads the held vector.
+    The first written rewrites leave the buffer before the reset."""
+    packets, restores = rewrites
+    case.idle(gap=HELD_SETTLE, wait_idle=True)
+    doomed = [(cpe.packet_substep(), {})]
+    doomed += [(packet, {"lost": index >= written})
+               for index, packet in enumerate(packets)]
+    case.reset(HELD_VALID + offset - 1, length, doomed=doomed)
+    case.beat(program.counts_packet())
+    forget_sent(program.inputs)
+    case.beats(values_packets(program.inputs, full=True))
+    case.substep()
+    held_check(case, program)
+    case.beats(restores)
 
 
 # ------------------------------------------------------------------

@@ -406,7 +406,7 @@ def replay(folder):
             in_reset = False
         if kind == make_cases.KIND_RESET:
             in_reset = True
-        elif kind == make_cases.KIND_BEAT:
+        elif kind == make_cases.KIND_BEAT and not control >> 13 & 1:
             result = model.apply(packet)
             if result is not None:
                 vectors.append("%02x%064x" % (min(result.passes, 15) << 4
