@@ -9,10 +9,11 @@ Felting-CPE is signed off by the ``signoff`` command at each level. The checks
 on this page measure what that command does not: unknown states after reset
 in the netlists, scan shift through the stitched chains, the SLVT and
 hold-buffer shares, the starting utilisation of the partitions, the latency
-bounds of the interface, and flat timing of the assembled block. Each check
-prints one line that starts with its name and ``PASS`` or ``FAIL`` and gives
-the measured figure, and it fails on a missing input, a tool error, a time-out
-or an output line that it cannot read.
+bounds of the interface, and flat timing of the assembled block. The lane
+bench of the verification document, at the lane's own ports, runs beside
+them. Each check prints one line that starts with its name and ``PASS`` or
+``FAIL`` and gives the measured figure, and it fails on a missing input, a
+tool error, a time-out or an output line that it cannot read.
 
 The checks are run from the repository root by make, one target each. Limits
 are read from ``scripts/checks/limits.txt``, and ``CHECK_LIMITS`` names
@@ -28,6 +29,7 @@ Target                   Script                                       Tool
 ``check-hold_buffers``   ``scripts/checks/hold_buffers.tcl``          OpenROAD
 ``check-utilisation``    ``scripts/checks/utilisation.tcl``           OpenROAD
 ``check-latency``        ``scripts/checks/latency.py``                Verilator
+``check-lane_bench``     ``scripts/checks/lane_bench.py``             Verilator
 ``check-flat_timing``    ``scripts/checks/flat_timing.tcl``           OpenSTA
 ``checks``               every target above
 ======================== ============================================ ===========================
@@ -298,10 +300,16 @@ Input                                     Command                               
 ``hold_buffers_heavy.txt``                ``make check-hold_buffers CELL_LIST=...``           hold cells at 12.91% of the cell area
 ``utilisation_wrong_target.txt``          ``make check-utilisation CHECK_LIMITS=...``         both partitions outside 60% +- 1 point
 ``latency_short_bound.txt``               ``make check-latency CHECK_LIMITS=...``             west port to value file 5 edges against a bound of 4
+``lane_bench_mark_sent.sed``              ``python3 scripts/checks/lane_bench.py              assertion ``marked bundle entered E without its release``
+                                          --rtl-override FILE``
 ``flat_timing_zero_spread.txt``           ``make check-flat_timing CHECK_LIMITS=...``         see section 7.2
 ``flat_timing_neighbour_margin.txt``      ``make check-flat_timing-fast CHECK_LIMITS=...      four neighbour pairs and three partition hold results
                                           CHECK_SIGNOFF=...``                                 under 30 ps, the worst 11.4 ps
 ========================================= =================================================== ==============================================================
+
+For ``lane_bench_mark_sent.sed``, FILE is ``rtl/lane/cpe_lane.sv`` after
+the sed script, written to a folder outside the checkout under the name
+``cpe_lane.sv``.
 
 ``flat_timing_neighbour_margin.txt`` asks for 30 ps of neighbour hold and
 lowers the setup and hold WNS limits to -100 and -10 ps, so only the

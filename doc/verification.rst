@@ -178,6 +178,10 @@ control word are listed in the following table.
    * - 12
      - reference
      - SUBSTEP of the one-bundle reference program
+   * - 13
+     - lost
+     - Doomed NETLIST or XTABLE beat that waits in the ingress buffer when
+       the reset fires, so the model never applies it. The bench ignores it
    * - 27:16
      - gap
      - Idle cycles before the beat, or the reset delay in cycles
@@ -323,7 +327,11 @@ lanes.
      - Resets with a beat held on the link, in mid-pass for one cycle, five
        times during an export burst, with a vector waiting, and during
        configuration for twelve cycles; SUBSTEP, PROGRAM or DIVIDER as the
-       first beat after reset; SRAMs and table kept, ratios reloaded
+       first beat after reset; SRAMs and table kept, ratios reloaded. Then
+       three XTABLE or three NETLIST beats held behind a SUBSTEP, with
+       ``rst_n`` low for one or three cycles from one edge before to one
+       edge after the one that loads its vector, and once two edges after it,
+       when the first NETLIST beat has left the buffer and is written
      - Vectors, ready after reset
      - R7
    * - ``unequal_marks``
@@ -450,6 +458,35 @@ and each derived clock, with three fast leaves and one slow leaf, flips in
 the second substep alone. A lost import flips its clock in the wrong
 substep, and a lost exchange leaves every clock still.
 
+6.2 Lane bench
+--------------
+
+The top never releases a barrier before a lane has reached its marked
+bundle, so the outcome of interface 9.5 for that case is run at the lane's
+own ports by ``tb/cpe_lane_tb.sv`` (``make check-lane_bench``). The bench
+loads a program of two bundles with bundle 1 marked through NETLIST,
+PROGRAM and VALUES beats. Its two passes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pass
+     - Content and checks
+   * - Early release
+     - Two ``bar_release`` pulses in the two cycles after PASS. Bundle 1
+       must leave W one cycle after bundle 0, the exports, the end token,
+       the derived clocks and ``pass_done`` must follow the program, and no
+       assertion may fire. Whether a mark token is sent is not judged
+   * - Release after mark
+     - After a COMMIT, new VALUES and a PASS. Bundle 1 must wait at least
+       eight cycles for its release after the mark token, so the count of
+       the first pass must have been cleared, and then issue with the
+       exports and derived clocks that the program gives
+
+A release in the same cycle as PASS is cleared by the PASS in the RTL.
+Interface 9.5 does not list that case, and the bench does not drive it.
+
 7 Results
 =========
 
@@ -517,7 +554,7 @@ word instead of ORing it into the old one, and a behavioural model of
      -
    * - ``reset``
      - pass
-     - 6,400
+     - 8,845
      -
    * - ``unequal_marks``
      - pass
@@ -536,11 +573,12 @@ word instead of ORing it into the old one, and a behavioural model of
      - 2,697
      -
 
-The cycle counts and times come from the bench check of ``signoff``
-(``signoff run -j 2 --only bench signoff/felting_cpe.toml``), run on
-21 December 2026 on the working tree of commit 7240c47. It passed all twelve
-runs, whose simulations took 14.6 s of CPU time together on the shared build
-machine under a load average of about 14. The count sweep makes ``config``
+The cycle counts come from the bench check of ``signoff`` (``signoff run
+-j 3 --only lock,design,bench signoff/felting_cpe.toml``), run on 24 December
+2026 on the tree of commit 633bd3c, which passed all twelve runs. The times
+come from the same check at commit 7240c47 on 21 December 2026, whose
+simulations took 14.6 s of CPU time together on the shared build machine
+under a load average of about 14. The count sweep makes ``config``
 the longest run, at 3.7 s. The full old-value sweep makes ``export_burst``
 2.6 s long, against 0.85 s with the earlier sweep of eight slots in an
 earlier build. The measured pass length equals the estimate of section 3.
@@ -551,6 +589,12 @@ vector of ``nonconv`` inverted it reports the vector and ends with
 ``stim_ready`` not returning after reset and ends on the watchdog. With the
 estimate in the end entry of ``workload`` lowered from 304 to 300, the run
 reports ``pass of 304 cycles is longer than the model's 300`` and fails.
+
+The lane bench of section 6.2 passes at commit 633bd3c in about 20 s, most
+of it compilation. With the release assertion of ``cpe_lane`` changed by
+``tests/cases/checks/lane_bench_mark_sent.sed`` to demand a mark token as
+well, the early-release pass stops on ``marked bundle entered E without its
+release`` and the check fails.
 
 7.3 Mutants
 -----------

@@ -89,7 +89,8 @@ It runs the model's unit tests, `signoff run --only lock,design,bench` at
 every level with mutants and coverage at the top, synthesis of every level, the lane
 through placement with the flow checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies) and the floorplan check,
-the four-state and latency checks, and `signoff run --early` at every level.
+the four-state and latency checks, the lane bench at the lane's own ports,
+and `signoff run --early` at every level.
 It ends with a line `N passed, N failed`.
 
 ## Building
