@@ -13,14 +13,10 @@ it, four lane partitions and the exchange stand in one row, with the top
 logic in the channels between them and in a west and an east region. The
 chip sees one block with one clock pin and one supply mesh.
 
-Figures in this document come from the release run R14 (commit d446a00),
-which rebuilt the top on the partitions of R13 (commit 8eb6aed), and from
-the flat timing check of R14, which read the sign-off netlists and
-parasitics of every level. The release run R15 (commit 93754c6), one
-``make signoff`` from a clean checkout, rebuilt every level and gave the
-same databases (netlists and abstracts equal byte for byte, SPEF and GDS
-equal apart from their dates) and the same sign-off and own-check
-figures. Every level gives SIGNOFF PASS, and every own check passes.
+Figures in this document come from run R16 (commit 160357c), which
+rebuilt every level from an empty build folder, and from its flat timing
+check, which read the sign-off netlists and parasitics of every level.
+Every level gives SIGNOFF PASS, and every own check passes.
 
 2 Outline and placement
 =======================
@@ -50,9 +46,8 @@ All signal pins stand on the west and east edges, none on the north or south
 edge. The data pins are M4 rectangles that touch the die edge, and the clock
 pin is an M6 rectangle at mid-height. The pins are listed from south to north
 in the following table, which ``scripts/pin_table.tcl`` generated from the
-database of R14's grid stage (``DATABASE`` names another database), whose
-signal pins are those of R13's final database. The y figure is
-the centre of the pin.
+final database of R16 (``DATABASE`` names another database). The y figure
+is the centre of the pin.
 
 ====================== ========= ==== ===== ============= ===== ================== ==========
 Pins                   Direction Edge Layer Shape (um)    Count y (um)             Pitch (um)
@@ -92,20 +87,20 @@ block's flops, not from the pin. The chip's clock must therefore reach the
 ``clk`` pin earlier than the flops of the abutting neighbours by the block's
 mean insertion delay, or the neighbours' budgets must carry the difference.
 The arrivals after the pin are given in the following table, from the flat
-timing check of R14.
+timing check of R16.
 
 =========================================== ============ ============
 Arrival after the ``clk`` pin               SS (ps)      FF (ps)
 =========================================== ============ ============
-Taps of the H-tree, midway                  183.1 to     124.9 to
-                                            189.0        131.2
-Mean midway arrival at the flops            434.0        280.5
-Earliest and latest midway arrival          402.0 to     257.0 to
-                                            465.8        313.9
-Latest late arrival (insertion delay)       497.7        335.2
+Taps of the H-tree, midway                  182.7 to     125.0 to
+                                            188.0        129.5
+Mean midway arrival at the flops            431.3        278.0
+Earliest and latest midway arrival          397.0 to     255.4 to
+                                            492.1        337.4
+Latest late arrival (insertion delay)       525.7        360.3
 =========================================== ============ ============
 
-The spread of 63.8 ps at SS and 56.9 ps at FF meets the block's 100 ps
+The spread of 95.1 ps at SS and 82.0 ps at FF meets the block's 100 ps
 skew target.
 
 Midway is the mean of the early and the late arrival with the 5% derates
@@ -178,11 +173,11 @@ The figures of the release run are given in the following table.
 =================================== ================================== ======
 Figure                              Value                              Run
 =================================== ================================== ======
-Power at TT in the workload run     86.57 mW                           R14
-Static drop at the top, VDD         1.17% (8.2 mV) at u_lane3          R14
-Static drop at the top, VSS         1.49% (10.4 mV) at u_exchange      R14
-Static drop in the lane             0.46% (3.3 mV)                     R13
-Static drop in the exchange         0.087% (0.6 mV)                    R13
+Power at TT in the workload run     86.57 mW                           R16
+Static drop at the top, VDD         1.17% (8.2 mV) at u_lane3          R16
+Static drop at the top, VSS         1.49% (10.4 mV) at u_exchange      R16
+Static drop in the lane             0.46% (3.3 mV)                     R16
+Static drop in the exchange         0.087% (0.6 mV)                    R16
 =================================== ================================== ======
 
 The top's figures are those with the chip's supply at the planned feed
@@ -279,11 +274,11 @@ Only these two modes are timed. A capture cycle with ``test_mode`` at 1 and
 -----------
 
 There are twelve chains. Each partition has two chains between its own scan
-ports, and the top logic has two. The chains and their lengths in R14 are
+ports, and the top logic has two. The chains and their lengths in R16 are
 given in the following table.
 
 ============== =============== ============================ =================
-``scan_in``    ``scan_out``    Chain through                Flops (R14)
+``scan_in``    ``scan_out``    Chain through                Flops (R16)
 ============== =============== ============================ =================
 1:0            1:0             u_lane0                      1,225 each
 3:2            3:2             u_lane1                      1,225 each
@@ -298,7 +293,7 @@ of each level's chains is written to ``build/<level>/reports/scan_chains.txt``
 at placement. A top chain that passes from one region clock tree to the next
 gets a lock-up latch there (DLLx1_ASAP7_75t_L), which holds the bit for
 half a cycle. The shift simulation of the project's checks flushed all twelve
-chains of the routed netlists in R14. No test patterns have been generated.
+chains of the routed netlists in R16. No test patterns have been generated.
 
 11 Views and open items
 =======================
@@ -320,8 +315,7 @@ written again with the following command::
 11.2 Open items
 ---------------
 
-Every level gives SIGNOFF PASS in R15 (as the partitions did in R13 and
-the top in R14), and ``signoff/pending`` is empty. The items that sign-off and the own checks
+Every level gives SIGNOFF PASS in R16, and ``signoff/pending`` is empty. The items that sign-off and the own checks
 do not cover, and that concern integration, are listed in the following
 table.
 
@@ -329,7 +323,7 @@ table.
 Item                              State
 ================================= ================================================
 DRC of the whole outline          The deck runs on a sample of windows (141 of
-                                  703 at the top in R14)
+                                  703 at the top in R16)
 Spacing across the west and east  Not checked, because no neighbour's layout was
 edges                             available
 Orientations other than R0        Not built or timed

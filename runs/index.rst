@@ -273,6 +273,33 @@ produce the figure.
      - 0
      - 0
      - 2,532
+   * - R16
+     - cpe_exchange
+     - GDS, ECO, sign-off
+     - +55.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 574
+   * - R16
+     - cpe_lane
+     - GDS, ECO, sign-off
+     - +7.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,796
+   * - R16
+     - felting_cpe
+     - GDS, ECO, sign-off
+     - +47.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 2,514
 
 The records of the runs that decided something are:
 
@@ -291,6 +318,7 @@ The records of the runs that decided something are:
 - R13 Release run on a new machine, fed at the pads (``r13_release.rst``)
 - R14 Release run: top rebuilt from its grid (``r14_release.rst``)
 - R15 Release run: every level from a clean checkout (``r15_release.rst``)
+- R16 Ingress reset repair: every level rebuilt (``r16_reset_repair.rst``)
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last recorded sign-off run of each level.

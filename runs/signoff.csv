@@ -26,15 +26,15 @@ cpe_lane,synth_cells,29442
 cpe_lane,timed_endpoints,10472
 cpe_lane,wire_length_um,329875
 felting_cpe,bench_pass_cycles,304
-felting_cpe,cell_area_um2,2532.23
+felting_cpe,cell_area_um2,2514.2
 felting_cpe,core_area_um2,67259.3
 felting_cpe,die_area_um2,67417.9
 felting_cpe,excepted_endpoints,0
 felting_cpe,exceptions,4
-felting_cpe,hold_slack_ns,0.003601
+felting_cpe,hold_slack_ns,0.004507
 felting_cpe,period_ns,1.176
-felting_cpe,power_mw,86.5739
-felting_cpe,setup_slack_ns,0.074854
-felting_cpe,synth_cells,15158
+felting_cpe,power_mw,86.5668
+felting_cpe,setup_slack_ns,0.047125
+felting_cpe,synth_cells,15474
 felting_cpe,timed_endpoints,11096
-felting_cpe,wire_length_um,295329
+felting_cpe,wire_length_um,292326

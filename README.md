@@ -12,19 +12,19 @@ exchange partition (`cpe_exchange`, two 256x64 SRAMs) and top logic
 
 ![Routed top level: M6 and M7 wires over the partitions](doc/pictures/felting_cpe_route.png)
 
-The picture, made by `flow/picture.py` from the final top of R14, whose
-layout R15 repeated, shows from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
+The picture, made by `flow/picture.py` from the final top of R16, shows
+from west to east the lanes `u_lane0` and `u_lane1`, the shorter exchange,
 the mirrored lanes `u_lane2` and `u_lane3`, and the east region. The
 partitions are grey, the top's M6 wires green and its M7 wires orange.
 
-**Status (release run R15, `runs/r15_release.rst`, commit 93754c6).** Every
-level gives SIGNOFF PASS and every own check passes. R15 is one `make
-signoff` from a clean checkout into an empty build folder: it rebuilt every
-level to GDS with its ECO stage, signed off every level with `--record`,
-ran the own checks, and then wrote the 31 hand-off views. It gave the
-databases of R13 (partitions) and R14 (top) again: netlists, abstracts and
-timing models equal byte for byte, SPEF and GDS equal apart from their
-dates, and every recorded figure unchanged. `signoff/pending` is empty.
+**Status (run R16, `runs/r16_reset_repair.rst`, commit 160357c).** Every
+level gives SIGNOFF PASS and every own check passes. R16 rebuilt every
+level to GDS with its ECO stage from an empty build folder, from the RTL of
+83d1622, signed off every level with `--record`, ran the own checks and
+wrote the hand-off views. The partitions repeat R15's figures, and the top
+was laid out anew for the changed ingress. The release bars
+(`signoff run --release`) pass at every level on the same databases.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -34,28 +34,28 @@ made it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps (estimate), top +74.9 ps; flat on the assembled block +7.6 ps (estimate) | R15, 93754c6 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps (estimate), top +3.6 ps; flat +3.1 ps (estimate) | R15, 93754c6 |
-| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.37%, assembled 2.80% (`make check-hold_buffers`) | R15, 93754c6 |
-| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.5%, assembled 2.8% (`make check-vt_share`) | R15, 93754c6 |
-| Cells as placed | about 122,000 | 135,175 (4 x 28,759 + 3,678 + 16,461) at VALUE_DEPTH 384, the smallest accepted depth | R07, R08 |
+| Clock at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1,176 ps, slack >= 0 | sign-off: exchange +55.7 ps, lane +7.5 ps (estimate), top +47.1 ps; flat on the assembled block +3.0 ps (estimate) | R16, 160357c |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: exchange +9.2 ps, lane +6.0 ps (estimate), top +4.5 ps; flat +4.1 ps (estimate) | R16, 160357c |
+| Hold buffers | under 8% of cell area | lane 2.48%, exchange 4.11%, top 4.68%, assembled 2.84% (`make check-hold_buffers`) | R16, 160357c |
+| SLVT share | at most 25% of cells | lane 3.2%, exchange 0.0%, top 0.6%, assembled 2.8% (`make check-vt_share`) | R16, 160357c |
+| Cells as placed | about 122,000 | 135,428 (4 x 28,759 + 3,685 + 16,707) at VALUE_DEPTH 384, the smallest accepted depth | R16, 160357c |
 | Outline | 2:1, west to east, at most 67,418 um2 | 367.2 x 183.6 um (67,417.9 um2), derived from the measured partition areas (specification 6.6) | R07, R10 |
-| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R15, 93754c6 |
+| Starting utilisation | 53% per partition | lane 52.7%, exchange 52.3% at 144.72 um height (`make check-utilisation`) | R16, 160357c |
 | Channels | at most 12 um | 9.936 and 11.664 um | R07 |
-| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R15, 93754c6 |
+| Routing layers | partitions M1 to M5, top to M7 | every level routed to no router marker on its layers | R16, 160357c |
 | Latency: west port to value file | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: final-pass value to east port | 6 edges | 5 | `make check-latency`, RTL |
 | Latency: cross-lane change to every lane | 7 edges | 7 | `make check-latency`, RTL |
 | Workload pass length | 312 cycles | 304 (model 304) | bench run test=workload |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | `signoff run -j 3 --only mutants` of each level, 21 December 2026 (verification 7.3, present bench) |
-| RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | `signoff run --only coverage` at b68b264 |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 497.7 ps, 63.8 ps and 6.0 ps at SS; 335.2 ps, 56.9 ps and 6.2 ps at FF | R15, 93754c6 |
-| Neighbour hold, flat | slack >= 0 at SS and FF | +69.7 ps at SS, +12.8 ps at FF (`make check-flat_timing`) | R15, 93754c6 |
-| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 89 slew misses on its own extraction were buffered by its ECO stage | R15, 93754c6 |
-| Clock pin slew at TT | 60 ps | clocks passes at every level | R15, 93754c6 |
-| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46% (R13); top fed at the planned pads 1.17% VDD and 1.49% VSS (R14); ir passes at every level in R15 on the same databases | R13, 8eb6aed; R14, d446a00; R15, 93754c6 |
-| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133, the exchange's on 36 of 45) | R15, 93754c6 |
-| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R15, 93754c6 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20, exchange 28 of 30 and 18 of 20; the survivors are listed in verification 7.3 | sign-off of each level, R16, 160357c |
+| RTL coverage | 90% lines and branches | 99.5% lines (768 of 772), 99.3% branches (281 of 283) | top sign-off, R16, 160357c |
+| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | flat on the assembled block: 525.7 ps, 95.1 ps and 5.3 ps at SS; 360.3 ps, 82.0 ps and 4.5 ps at FF | R16, 160357c |
+| Neighbour hold, flat | slack >= 0 at SS and FF | +49.6 ps at SS, +4.1 ps at FF (`make check-flat_timing`) | R16, 160357c |
+| Slew and capacitance | 0.32 ns, Liberty's capacitance | electrical passes at every level; the top's 96 slew misses on its own extraction were buffered by its ECO stage | R16, 160357c |
+| Clock pin slew at TT | 60 ps | clocks passes at every level | R16, 160357c |
+| Static IR drop | 3% (1% partition, 2% top) | exchange 0.09%, lane 0.46%, top fed at the planned pads 1.17% VDD and 1.49% VSS, read from the voltage maps of sign-off's ir check | R16, 160357c |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass at every level (the top's deck ran on 141 of 703 windows, the lane's on 36 of 133, the exchange's on 36 of 45) | R16, 160357c |
+| Scan | every chain flushes | all twelve chains of the routed netlists (`make check-scan_shift`) | R16, 160357c |
 
 ## Layout of the repository
 
@@ -168,11 +168,10 @@ the sign-off outputs under `build/signoff/`, and none is committed.
 
 ## Status
 
-The RTL is frozen at commit 2074b41 (the last change gave each lane its own
-`bar_release` flop). The testbench, the reference model and the RTL are
-complete at full size, and all twelve bench runs pass on the RTL and on the
-netlists, with coverage in CI (99.5% of lines and 99.3% of branches in
-`signoff run --only coverage` at b68b264).
+The RTL last changed at commit 83d1622, where the ingress stops taking
+packets from its buffer at an edge that sees `rst_n` low. The testbench,
+the reference model and the RTL are complete at full size, and all twelve
+bench runs pass on the RTL and on the netlists, with coverage in CI.
 
 The outline is derived from the measured partition areas at 53% and
 channels of at most 12 um (specification 6.6): 367.2 x 183.6 um, with
@@ -201,5 +200,6 @@ are covered only in part:
 - Current density is not judged, because the kit gives no limits.
 - Two mutants of the lane, four of the exchange and two of the top survive
   the benches (verification 7.3).
-- The release bars (`signoff run --release`) were not run again in R15;
-  they passed at every level at 63149c3 on databases that R15 repeats.
+- A `bar_release` at a lane's pins in the same cycle as PASS is cleared by
+  the PASS. Interface 9.5 does not list that case, the top never sends it,
+  and no bench drives it.
