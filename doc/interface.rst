@@ -831,9 +831,9 @@ The lane payload ``dist_data`` is laid out as in the following table.
      - None. Commits the pending latch and divider state. The passes from
        PROGRAM or reset to the first COMMIT form the initialising substep.
 
-Bits that are not listed are ignored. The top sets ``dist_valid`` of every lane for PROGRAM, PASS and COMMIT, and of
-the addressed lane for the other kinds. Every lane sees a broadcast beat in
-the same cycle.
+Bits that are not listed are ignored. The top sets ``dist_valid`` of every
+lane for PROGRAM, PASS and COMMIT, and of the addressed lane for the other
+kinds. Every lane sees a broadcast beat in the same cycle.
 
 9.4 Export credits
 ------------------
