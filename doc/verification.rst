@@ -590,6 +590,11 @@ vector of ``nonconv`` inverted it reports the vector and ends with
 estimate in the end entry of ``workload`` lowered from 304 to 300, the run
 reports ``pass of 304 cycles is longer than the model's 300`` and fails.
 
+The NETLIST resets of ``reset`` one edge before and at the edge that loads
+the held vector cannot fail on an ingress that still takes packets at an
+edge with ``rst_n`` low, because the lane's reset reaches the SRAM write
+before the word does. The other held-write resets fail on such an ingress.
+
 The lane bench of section 6.2 passes at commit 633bd3c in about 20 s, most
 of it compilation. With the release assertion of ``cpe_lane`` changed by
 ``tests/cases/checks/lane_bench_mark_sent.sed`` to demand a mark token as
