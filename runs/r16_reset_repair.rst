@@ -253,5 +253,5 @@ The items that neither covers are listed in the README.
 ``.ci/run`` on a fresh clone of 160357c, with an empty HOME, while the top
 was routed: ``11 passed, 0 failed`` in 593 s. On a fresh clone of
 de7400b, on an otherwise idle machine: ``11 passed, 0 failed`` in 615 s.
-The commits after de7400b change only this record and the layout of one
-paragraph of the interface.
+The commits after de7400b change only this record, the layout of one
+paragraph of the interface and a paragraph of the verification document.
